@@ -1,0 +1,26 @@
+# LenaDelta-DLC bank partition, from the specification
+kind = "block"
+kit = "asap7"
+cells = 48000                      # a ceiling, twice the planned 24,000
+
+[limits]
+ir_drop_pct = 1.0                  # the bank's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0  # assumed for an abstract SRAM
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.040]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]
