@@ -1,0 +1,165 @@
+===========================
+LenaDelta-DLC Design Review
+===========================
+
+The plan was reviewed before any design work, by working concrete cases
+through it. Each row below is a fault that a case showed, with its severity,
+the fix made in the plan, and the bench run or flow run that is to cover it.
+Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
+Bench runs are named by their ``+test=`` value. None of these runs has been
+made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Distinct pages at four records per cycle give each bank exactly one
+       lookup per cycle on its one table pipeline. Any drain slot or uneven
+       cycle backs up the buffer, and ingest falls to 3.3 to 3.8 records per
+       cycle.
+     - serious
+     - The four table SRAMs are split by set parity into an even and an odd
+       pipeline, with two ways of one set in each word, so each bank runs two
+       lookups per cycle.
+     - ``test=workload``, with a drain in the measured window
+   * - R2
+     - Sets 10 and 11 shared one SRAM word. A write to set 10 and a read of
+       set 11 on one edge gave set 11 collided data, which forwarding by set
+       did not catch.
+     - moderate
+     - With the parity layout a word holds one set only, so forwarding by set
+       covers every collision on one word.
+     - ``test=basic``, records to one set and to neighbouring sets back to
+       back and one apart, and the pipeline model
+   * - R3
+     - Once a round's sets are full, after about 4,096 distinct pages, every
+       new page spills. One sequential stream spills four times per cycle
+       into one word of a 1RW bitmap SRAM that absorbs half a spill per
+       cycle, with no backpressure or combining.
+     - serious
+     - A last-region filter per slot in each bank, a spill FIFO that holds
+       issue instead of stalling the pipeline, a 16-entry recent-region
+       filter per slot at the top, words interleaved over four SRAMs,
+       combined read-modify-writes ordered with the walk, and a walk share of
+       one slot in eight. The specification's spill limit is two distinct
+       regions per cycle.
+     - ``test=spill``, more than 16 MB of sequential pages at full rate and
+       random-region spills at the limit
+   * - R4
+     - The last record of the older round waits, issues, finds its set full
+       and spills. Completion had fired once no queue held the record, so the
+       region walk had already cleared the word when the spill landed at E14,
+       and the region came out two rounds later.
+     - serious
+     - An in-flight count per slot, raised at E1 and lowered where a record
+       lands, spill writes included. Completion needs every source passed,
+       10 cycles since the last pass and a zero count.
+     - ``test=rounds``, the last record before the cut spilling to bitmap
+       word 0 in the cycle of the last pass, with and without contention, and the
+       round model
+   * - R5
+     - A source that has passed keeps sending. After 2\ :sup:`15` more records
+       its watermark reads as before the cut again, new records go to the
+       older round, and an idle source can hold the round open for ever. A
+       watermark of 0 after reset also made a cut of 0xA000 read as passed.
+     - serious
+     - A passed flag per source, kept until the next arm. Records of passed
+       or disabled sources go to the newer round. A valid bit per watermark,
+       and an arm more than 2\ :sup:`15` ahead of a valid watermark is
+       refused.
+     - ``test=rounds``, a source 40,000 records past its cut while another
+       holds the round, an arm straight after reset, sequence wrap
+   * - R6
+     - Ready is registered, so in two cycles eight records can reach a bank
+       that had four credits, and a credit is held for about eight cycles. At
+       a buffer depth of 16 the pool ran out at balanced load.
+     - serious
+     - A 16-entry input FIFO per bank, counted in the credits, so the pool
+       covers the loop at any depth. Ready falls when any bank has fewer than
+       eight uncommitted credits. The loop budget is in the Plan, section
+       Credits.
+     - ``test=credits``, three cycles of four records to one bank holding
+       exactly four credits, and ``test=workload``
+   * - R7
+     - Synchronized resets act two to four edges after the pin, so a port
+       could still transfer after its reset pin fell. A 40 ns reset left the
+       register side 2.5 ns of margin.
+     - moderate
+     - A domain is in reset from the third edge after its pin falls until its
+       ports are ready again, and its ports are low in that time. Each reset
+       lasts at least 80 ns.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+   * - R8
+     - A register reset in mid-handshake turned the core's acknowledge into a
+       pulse that the register side missed. The held request ran again, and
+       a second arm reported an error for an arm that had taken effect.
+     - moderate
+     - Every register access is idempotent. An arm carries its round number
+       and succeeds without effect when that round is already open. No
+       register clears on read.
+     - ``test=reset_reg``, a register reset in each cycle of an arm write and
+       of a counter read, and ``test=regs``
+   * - R9
+     - Two facing bitmap SRAM columns and the staging SRAMs at the east
+       channel's height needed 50 um of macros and pin channels in a 60 um
+       spine, with no room left for the crossbar registers.
+     - moderate
+     - The spine is about 80 um wide, the staging SRAMs stand below the
+       bitmap SRAMs, and no bank pin faces the back of an SRAM. The die is
+       derived again in the Plan, section Sizes.
+     - floorplan check in continuous integration, and the placed layout picture
+   * - R10
+     - Top-level sinks near the banks were clocked at about 250 ps and bank
+       flops at about 500 ps, a skew of 250 ps across the crossbar against a
+       limit of 100 ps.
+     - moderate
+     - Every top-level sink is balanced to the banks' internal arrival, 500 ps
+       within 50 ps, with about 300 ps to the bank pins and 200 ps inside a
+       bank.
+     - insertion and skew script on the flat routed design
+   * - S1
+     - The spill filters kept regions from an earlier round. A region
+       spilled in round 0 was dropped by the filter when it spilled again in
+       round 2, which uses the same slot, so round 2 lost it.
+     - serious
+     - A slot's filter entries are cleared at its completion, in each bank at
+       the start of its drain and at the top at completion.
+     - ``test=spill``, one region spilled in rounds 0 and 2
+   * - S2
+     - Forwarding only the written bits did not repair a read that collided
+       with a write of the same word, so the other entries of the set came
+       from collided data.
+     - serious
+     - The nearer of the two operations ahead forwards the complete updated
+       set. The SRAM model returns the inverse of the old word on a
+       collision, so any use of collided data shows.
+     - ``test=basic``
+   * - S3
+     - Ready was set from credits counted before the current edge's debits,
+       so a bank could overflow by four records.
+     - serious
+     - Ready is set from the uncommitted credits after the current edge's
+       debits, and an assertion checks that no credit count goes below zero.
+     - ``test=credits``
+   * - S4
+     - An arm held across a core reset was answered after it and opened a
+       round with the reset values of the cuts.
+     - serious
+     - An arm is refused until all 16 cuts have been written since the last
+       core reset.
+     - ``test=reset_core``, an arm held across the reset, then a normal
+       restart
+   * - S5
+     - List outputs were checked against the clock pin, so a list register
+       clocked 500 ps after the pin missed the 600 ps output budget.
+     - none
+     - Does not apply as stated. The list registers stand at the east pins,
+       and the budget counts from the mean clock arrival at the registers,
+       which leaves about 430 ps. See the Plan, section Top port budget.
+     - sign-off timing of the list ports after the clock tree

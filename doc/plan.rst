@@ -1,0 +1,723 @@
+==================
+LenaDelta-DLC Plan
+==================
+
+LenaDelta-DLC is the dirty-page log consolidation engine of the hypervisor
+offload card. During a live migration it accepts up to four 64-bit log records
+per cycle, tags each record with its migration round, drops repeats and keeps
+one page set per round, with two rounds in flight. When a round completes, it
+sends the round's spilled 2 MB regions and then its pages, as ascending runs,
+out of a 64-bit list port.
+
+The engine is built in ASAP7 at 800 MHz as a top level, ``dlc_top``, around
+four placed instances of one hardened partition, ``dlc_bank``. It holds 22
+SRAMs and about 112,000 cells: 24,000 in each bank and 16,000 at the top.
+
+This document is the specification of the design, its floorplan and its
+clocking. What you see at the ports and registers is specified in the
+LenaDelta-DLC Interface, and this document does not repeat it.
+
+
+Targets
+=======
+
+These are the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 800 MHz at SS, 0.63 V, 100 C with OCV. Hold also at FF.
+   * - Register clock ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Scan shift
+     - 100 MHz on both clocks
+   * - Clock uncertainty
+     - 40 ps setup, 10 ps hold
+   * - Port delays
+     - ingest 550 ps in, list 600 ps out, register port 4 ns each way
+   * - Clock insertion delay
+     - at most 600 ps to every flop and SRAM clock pin over both levels
+   * - Clock skew
+     - at most 100 ps over both levels
+   * - Bank utilization
+     - 52%
+   * - Channels between banks
+     - at most 12 um wide
+   * - Routing layers
+     - banks M1 to M6, top M1 to M7, M8 and M9 for power only
+   * - SLVT cells
+     - at most 35% of cells
+   * - Static IR drop
+     - 3% per rail, with 3 mW assumed for each SRAM
+   * - Throughput
+     - four records per cycle on the sustained workload of the
+       Interface, section Throughput and limits
+
+
+Records and rounds
+==================
+
+Each record carries a page frame, a source and a sequence number. The top
+compares the sequence with the source's cut to choose the record's round,
+steers the record through a 4x4 crossbar to one of four banks chosen by a fold
+of the frame, and tracks a watermark for each of 16 sources. Each bank hashes
+the frame to a set, drops repeats in a 32-entry combining buffer, and records
+the page in a four-way set-associative table with one bit per round slot. When
+a set is full, the page's 2 MB region is marked instead in a region bitmap at
+the top. A round completes when every source has passed its cut and nothing of
+the round is still in flight. The banks then walk their sets, the top merges
+their sorted entries into runs, and the list port sends the round's regions,
+runs and an end-of-round word.
+
+The exact rules for records, rounds, arming, completion, page placement and
+output order are in the Interface, sections Rounds, Page placement and Round
+output.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``dlc_ingest``
+     - four ingest ports with registered ready, and the credit check against
+       every bank
+   * - top
+     - ``dlc_round_tag``
+     - cut lookup and modular compare for four lanes
+   * - top
+     - ``dlc_watermark``
+     - 16 watermarks with passed flags and valid bits, in-flight counts and
+       the completion sequencer
+   * - top
+     - ``dlc_xbar``
+     - bank select, the 4x4 crossbar with its 16 crosspoint registers beside
+       the banks, and the credit counters
+   * - top
+     - ``dlc_bitmap``
+     - region bitmap in four 256x64 SRAMs, a 16-entry recent-region filter
+       per slot, word-combining read-modify-write, and the region walk
+   * - top
+     - ``dlc_merge``
+     - four-way merge of the banks' sorted set streams into run words
+   * - top
+     - ``dlc_staging``
+     - two 256x64 SRAMs used as ping-pong buffers for run words
+   * - top
+     - ``dlc_list_out``
+     - list port, with its last register stage at the east pins
+   * - top
+     - ``dlc_reg_port``, ``dlc_regs``
+     - register port on ``reg_clk``, the crossing into the core, and the
+       registers and counters
+   * - bank
+     - ``dlc_bank_in``
+     - input registers for four lanes and a 16-entry input FIFO, bypassed
+       when empty
+   * - bank
+     - ``dlc_set_hash``
+     - invertible mix giving set index and tag
+   * - bank
+     - ``dlc_combine_buf``
+     - 32-entry combining buffer that compares four lanes per cycle with every
+       entry and with each other, drops repeats and issues the oldest even-set
+       and the oldest odd-set entry each cycle
+   * - bank
+     - ``dlc_set_table``
+     - even-set and odd-set table pipelines with their forwarding, the
+       hit and free-way decision, masked writes, the last-region filter per
+       slot and the spill FIFO
+   * - bank
+     - ``dlc_drain``
+     - walk of the 256 sets for the completing slot, clearing its round bits
+   * - bank
+     - ``dlc_unhash``, ``dlc_sort4``
+     - inverse mix back to the frame, and a sorting network for the up to
+       four entries of a set
+   * - both
+     - ``dlc_ram_regfile``, ``dlc_ram_sp``, ``dlc_clock_gate``, ``dlc_sync``
+     - wrappers for the two SRAMs, the clock gate and the two-stage
+       synchronizer
+
+The combining-buffer depth is the design's sizing parameter. It is planned at
+32 entries and may be set from 16 to 48 once synthesis reports area. The
+ingest rate does not depend on it.
+
+
+Inside a bank
+=============
+
+A bank lane carries the key (frame bits 39:2) and the round slot. The bank
+select fold makes frame bits 1:0 recoverable from the key and the bank index,
+so the top restores them on the drain path.
+
+Each table entry is 32 bits, the 30-bit tag and one bit per slot. A word of a
+table SRAM holds two ways of one set. SRAMs 0 and 1 hold the even sets and
+SRAMs 2 and 3 the odd sets. Set *s* is word *s*/2 of its pair, with ways 0 and
+1 in the first SRAM of the pair and ways 2 and 3 in the second. Each bank
+therefore runs two lookups per cycle, one even and one odd, against an average
+load of one.
+
+Each pipeline has four stages: T0 registers the read address, T1 reads the
+SRAM, T2 registers the read data, and T3 decides and writes through the write
+mask. A decision uses the registered data of its set, corrected by the two
+operations ahead of it in the same pipeline. The nearer matching operation
+forwards the complete updated set, all four entries, and not only the bits it
+wrote. A read that collided with a write on the same edge is therefore never
+used, so records to one set on consecutive cycles see each other. Because a
+word never holds two sets, forwarding by set covers every read and write of
+one word.
+
+Lookups, drain operations and the clear after reset share both pipelines and
+their forwarding. The drain takes idle slots and at least one slot in eight
+while it has work, so a saturated table cannot hold off completion.
+
+A lookup that finds its set full spills the page's region. The bank drops a
+spill equal to the last region it spilled for that slot, and queues the others
+in its spill FIFO. A lookup is issued only when the FIFO has room for every
+operation in flight, so the pipeline never stops part way. The last-region
+filter of a slot is cleared when that slot starts to drain.
+
+At the top, a 16-entry recent-region filter per slot drops repeats from all
+four banks, and is cleared for a slot at that slot's completion. The bitmap
+covers 64 GB, 32,768 regions with two slot bits each, in 1,024 words of 64 bits.
+The words are interleaved over the four SRAMs by the low bits of the word
+index. Spills to one word are combined into one read-modify-write, which is
+ordered with the region walk's clear of the same word. The walk takes at least
+one SRAM slot in eight while spills arrive. The bitmap sustains two distinct
+regions per cycle.
+
+
+Bank ports
+==========
+
+Every bank port is registered inside the bank, and the top registers the other
+side beside the bank. All pins stand on the bank's spine-facing edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock, and the synchronous core reset from a register beside the bank
+   * - ``rec_valid``, ``rec_round``
+     - in
+     - 4 each
+     - lane valid and round slot, lane *l* from ingest port *l*
+   * - ``rec_key``
+     - in
+     - 152
+     - lane *l* key in bits 38\ *l*\ +37 to 38\ *l*
+   * - ``rec_credit``
+     - out
+     - 3
+     - credits returned this cycle, 0 to 6
+   * - ``rec_landed0``, ``rec_landed1``
+     - out
+     - 3 each
+     - records of slot 0 or 1 that landed in the bank this cycle
+   * - ``ctl_drain_start``, ``ctl_drain_slot``
+     - in
+     - 1 each
+     - start of a drain, one cycle, and its slot
+   * - ``ctl_drain_credit``, ``ctl_spill_credit``
+     - in
+     - 1 each
+     - one drain-word or spill credit returned by the top
+   * - ``drain_valid``, ``drain_end``, ``drain_none``
+     - out
+     - 1 each
+     - drain word, last word of a set, set without entries of the slot
+   * - ``drain_key``
+     - out
+     - 38
+     - frame bits 39:2 of an entry, in ascending order within a set
+   * - ``spill_valid``, ``spill_slot``
+     - out
+     - 1 each
+     - spill and its slot
+   * - ``spill_region``
+     - out
+     - 31
+     - frame bits 39:9
+   * - ``stat_init_done``, ``stat_drain_busy``
+     - out
+     - 1 each
+     - clear after reset done, drain walk in progress
+   * - ``stat_repeat``, ``stat_spill_drop``
+     - out
+     - 3, 2
+     - repeats and filtered spills this cycle
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan control
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - the bank's eight chains
+
+A bank sends a drain word only with a drain credit (8 at reset) and a spill
+only with a spill credit (4 at reset). That makes 274 pins. On 86 um of pin edge
+over two layers (M4 and M6) they need a pitch of about 0.63 um, about 13 M4 or
+10 M6 tracks per pin.
+
+
+Latency
+=======
+
+A record must reach its table within 10 cycles of its acceptance when nothing
+contends. The path takes nine edges, so one cycle is in hand, and the bench
+asserts the bound.
+
+====  ============================================================
+Edge  Stage
+====  ============================================================
+E0    ingest register captures the accepted record
+E1    round tag, bank select, credit debit, watermark update,
+      in-flight count
+E2    crossbar register beside the target bank
+E3    bank input register
+E4    set-index hash
+E5    combining-buffer compare, insert or drop
+E6    issue to the table pipeline, read address registered (T0)
+E7    SRAM read (T1)
+E8    read data registered (T2)
+E9    decision, masked write sampled by the SRAM (T3)
+E10   bank spill register
+E11   top register beside the bank
+E14   spill written to the bitmap
+====  ============================================================
+
+An empty buffer passes a record straight to issue. A spill stays in its slot's
+in-flight count until it is written at E14.
+
+The T3 decision is the longest bank path. It starts at the T2 registers, so
+the SRAM's clock-to-output stays out of it. With 1,250 ps, less 40 ps of
+uncertainty, 55 ps of SRAM write setup (50 ps with the 10% derate) and about
+120 ps of register clock-to-output, about 1,035 ps remain for the tag compare,
+the forwarding select, the free-way choice and the write data and mask.
+
+
+Credits
+=======
+
+The top keeps one credit counter per bank and lowers ingest ready for every
+port when any bank's uncommitted credits, counted after the current edge's
+debits, fall below eight. The pool covers the credit loop as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Credits
+   * - Hold time of a credit, from the debit at E1 to the return at the
+       counter (storage left at E6, bank output register at E7, top register
+       at E8, counter at E9)
+     - about 8 cycles
+   * - Credits in the loop at balanced load, one record per bank per cycle
+     - 8
+   * - Records accepted but not yet debited, two edges of four records to
+       one bank (the threshold)
+     - 8
+   * - Needed with the combining buffer empty, 8 + 8
+     - 16, the input FIFO
+   * - Records waiting in the combining buffer
+     - 32
+   * - Pool per bank, 16 + 32
+     - 48
+
+At balanced load the buffer can fill completely before ready falls. With a
+depth of 16 or 48 the pool is 32 or 64 and the same reasoning holds. An
+assertion in the RTL checks that no credit count goes below zero.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 18 8 46
+
+   * - Macro
+     - Count
+     - Outline, area
+     - Ports
+     - Use
+   * - ``fakeregfile_128x64``
+     - 16
+     - 8.36 x 33.6 um, 275 um2
+     - 1R1W
+     - set tables, four per bank, 64-bit write mask
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0 um, 688 um2
+     - 1RW
+     - region bitmap, no mask, read-modify-write
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0 um, 688 um2
+     - 1RW
+     - run-word staging, ping-pong
+
+Both macros have their signal and supply pins on the left edge, on M4. Their
+Liberty views are typical only, with a clock-to-output of 218 ps and a setup
+of 50 ps, so timing carries a 10% derate on them and every figure that rests on
+them is an estimate. Each is assumed to draw 3 mW. The RTL reaches them only
+through ``dlc_ram_regfile`` and ``dlc_ram_sp``.
+
+The platform's simulation models are not used. The project's own models
+define what happens when accesses collide. In ``fakeregfile_128x64``, a read
+and a write of one address at one edge return the bitwise inverse of the old
+word, which is wrong on purpose, so that any reliance on it shows in
+simulation. With the read enable low, the read data hold their last value. In
+``fakeram_256x64``, a write leaves the read data holding the last read. The
+design never relies on a collision.
+
+
+Clocks, resets and modes
+========================
+
+============  =========================  =======  ===============================
+Clock         Pin                        Period   Domain
+============  =========================  =======  ===============================
+``clk``       south, southwest corner    1.25 ns  core and banks
+``reg_clk``   south                      10 ns    register-port front end
+============  =========================  =======  ===============================
+
+The two clocks are asynchronous. Data crossing between them is held in
+registers and qualified by a level that passes a two-stage ``dlc_sync``. Each
+crossing path is bounded by a maximum delay of 1.25 ns, the specification's
+limit for crossings, instead of being cut.
+
+ASAP7's scan flops have no asynchronous reset, so both resets are synchronous.
+Each pin is synchronized in its own domain and also in the other domain. The
+top passes its synchronized core reset to each bank through a register beside
+the bank, and the bank registers it once more. The reset rules at the ports
+are in the Interface, section Reset.
+
+The minimum reset length of 80 ns follows from the slower clock. The reset
+must pass a two-stage synchronizer into ``reg_clk``, which takes up to three
+edges (30 ns), and the handshake levels already in the synchronizers must
+drain, up to three more edges (30 ns). 80 ns is eight ``reg_clk`` periods and
+leaves two in hand. On ``clk`` it is 64 periods, far more than the three edges
+of synchronization and the two register stages to the banks.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns.
+There is no separate capture mode. Clock gates are ICG cells behind
+``dlc_clock_gate``, with their test enable on ``scan_en``, and are used only
+where a large register group is idle for long periods.
+
+
+Scan
+====
+
+Every flop is a scan flop, and no chain mixes clocks. Each bank has eight
+chains on ``clk``. The top has seven chains on ``clk`` and one on ``reg_clk``.
+All 40 chains come out at the top.
+
+==========  ==========================  =========
+Chains      Owner                       Clock
+==========  ==========================  =========
+8b to 8b+7  bank *b* (0 ``u_bank_sw``,  ``clk``
+            1 ``u_bank_se``,
+            2 ``u_bank_nw``,
+            3 ``u_bank_ne``)
+32 to 38    top                         ``clk``
+39          top                         ``reg_clk``
+==========  ==========================  =========
+
+The RTL declares the scan ports with the outputs tied low, and the flow
+stitches the chains after placement.
+
+
+Floorplan
+=========
+
+.. code-block:: text
+
+          ingest pins (north)
+   +--------+-----------+--------+
+   |  NW    |  ingest,  |  NE    |
+   | bank   |  tag, wm  | bank   |
+   |        | bitmap x4 |        |
+   +--------+ merge ->  +--------+ --> list pins (east)
+   |  SW    | staging x2|  SE    |
+   | bank   | reg port  | bank   |
+   +--------+-----------+--------+
+   clk (SW corner)   register and test pins (south)
+
+The die is a rectangle, about 285 um by 198 um. A spine 80 um wide runs
+north to south in the middle and holds all top-level logic and the top's six
+SRAMs. The banks stand in two columns on either side: southwest and northwest
+on the west, southeast and northeast on the east. The two banks of a column are
+separated by a plain channel 10 um wide. The east banks are mirrored, so every
+bank's pin edge faces the spine. A margin of 6 um runs round the die for the
+pins and the clock entry.
+
+Data flows from north to south and then east. The ingest registers, round
+tag and watermarks sit at the north end of the spine, under the ingest pins.
+Each side of the spine has a band about 18 um wide beside the banks' pins,
+which holds the crossbar registers and the other top-side registers of the bank
+ports. The six SRAMs stand in two columns of three between the bands, with a
+10 um channel between the columns and every SRAM's pins facing that channel.
+The four bitmap SRAMs form the upper two rows, in the middle of the spine,
+where the spills of all four banks meet. The two staging SRAMs form the lowest
+row. No bank pin faces the back of an SRAM. The merge sits in the east band at
+the height of the east channel, and the list port leaves through that channel,
+because no horizontal layer crosses a bank above M6. The list registers stand
+at the east end of the channel, at the list pins. The register port, its
+synchronizers and the test pins sit at the south end of the spine.
+
+Inside a bank, the input registers and the combining buffer sit along the pin
+edge. The table SRAMs stand in two columns of two at the far edge, mirrored so
+that their pins face the logic, with 10 um of channel in front of each column
+for hold buffers. The hash and inverse-hash cones have placement regions of
+their own, with spare cells, for the later change of the hash.
+
+Pins
+----
+
+==========================  =============================================
+Edge                        Pins
+==========================  =============================================
+north                       ``ing_valid``, ``ing_ready``, ``ing_record``
+east                        ``list_valid``, ``list_ready``, ``list_data``
+south                       ``reg_*``, ``rst_n``, ``scan_*``, ``test_mode``
+south, southwest corner     ``clk``
+==========================  =============================================
+
+Power grid
+----------
+
+A bank has M1 and M2 rails along its rows and M5 and M6 straps, and its M6
+straps are its supply pins. The SRAMs' M4 supply pins join the M5 straps. The
+top adds M1 and M2 rails and M5 and M6 straps in the spine, the margins and the
+channels, and an M8 and M9 mesh over the whole die, joined to the banks' M6
+pins through M7. The supply is modelled as a bump array on M9 at about 40 um
+pitch.
+
+
+Sizes
+=====
+
+Bank
+----
+
+=================================================  ==============
+Item                                               Value
+=================================================  ==============
+Cells, 24,000 at about 0.13 um2                    3,100 um2
+SRAMs, 4 x 275 um2                                 1,100 um2
+Core at 52%, 4,200 / 0.52                          8,080 um2
+Core chosen, 94.5 x 86.0 um                        8,127 um2, 51.7%
+Outline with a 1 um ring, 96.5 x 88.0 um           8,492 um2
+=================================================  ==============
+
+The SRAM band at the far edge takes 2 x 8.36 um of SRAM and 2 x 10 um of
+channel, about 37 um, and leaves about 57 um of the core's width for the
+logic. The two SRAMs of a column are 67.2 um tall and fit the 86 um core
+height with room between them.
+
+Spine and die
+-------------
+
+==================================================  ============
+Item                                                Value
+==================================================  ============
+Top-side bands beside the bank pins, 2 x 18 um      36 um
+SRAM columns, 2 x 16.72 um                          33.4 um
+Channel between the SRAM columns                    10 um
+Spine width                                         about 80 um
+Die width, 6 + 96.5 + 80 + 96.5 + 6                 285 um
+Die height, 6 + 88 + 10 + 88 + 6                    198 um
+Top cells, 16,000 at about 0.13 um2                 2,100 um2
+Top SRAMs, 6 x 688 um2                              4,130 um2
+Spine area, 80 x 186 um                             14,880 um2
+Spine utilization, 6,230 / 14,880                   42%
+==================================================  ============
+
+The bands are wide for routing rather than cells. The 160 lane wires to each
+bank run north to south in them, and the crossbar registers, the drain and
+spill registers and their hold buffers stand at the bank pins.
+
+Channels
+--------
+
+The east channel carries the 66 list-port wires from the spine to the east
+pins. At one M4 track in two (0.096 um each) they need 6.3 um, and a 1 um keep
+out from each bank adds 2 um, 8.3 um in all. The channel is 10 um wide, 37
+rows, which leaves 2 um to the specification's 12 um limit. The west channel
+carries no signals and has the same width, so the die stays a rectangle.
+
+
+Clock tree
+==========
+
+The clock enters at the southwest corner, runs east in the south margin to the
+spine and north up the spine to its centre, and branches there to the four
+bank clock pins and the spine's regions. Each bank's clock pin sits at the
+middle of its pin edge, so all four are about 89 um (40 um across and 49 um up
+or down) from the branch point. The far ends are the northeast bank and the
+north ingest registers, each about 330 um of route from the clock pin.
+
+=============================================  ============
+Item                                           Planned
+=============================================  ============
+Clock pin to each bank clock pin               300 ps
+Bank clock pin to the bank's sinks             200 ps
+Insertion at every sink, both levels           500 ps
+Spread of all sinks                            50 ps
+Insertion limit, margin                        600 ps, 100 ps
+Skew limit, margin                             100 ps, 50 ps
+=============================================  ============
+
+Every top-level sink, SRAMs and crossbar registers included, is balanced to
+the banks' internal arrival of 500 ps. A top sink near the branch point would
+otherwise see about 250 ps, a skew of 250 ps across the crossbar. The bank's
+tree is built inside the bank and the top's tree treats each bank clock pin as
+a sink with 200 ps of delay behind it. These values are planned. The project's
+insertion and skew script measures them on the flat routed design.
+
+
+Port budgets
+============
+
+All port budgets count from the mean clock arrival at the registers, not from
+the clock pin, because every register's clock arrives about 500 ps after the
+pin.
+
+Bank port budget
+----------------
+
+Both sides of every bank port are registered, so a crossing path runs from a
+register beside the bank to a register inside it, or back. Its budget is split
+at the bank pin. The table derives the bank's input and output delays at SS
+with a 5% late derate, and at FF with a 5% early derate for hold. Cell figures
+are from the ASAP7 Liberty for ``DFFHQNx1_ASAP7_75t_R``. Wire figures are
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup (SS)
+     - Hold (FF)
+   * - Period
+     - 1,250 ps
+     -
+   * - Uncertainty
+     - 40 ps
+     - 10 ps
+   * - Skew allowed between a top and a bank register
+     - 50 ps
+     - 50 ps
+   * - Top register clock-to-output
+     - 115 ps
+     - 33 ps
+   * - Top wire and buffer, register within 20 um of the pin
+     - 60 ps
+     - 0 ps
+   * - Top register setup, hold
+     - 20 ps
+     - 5 ps
+   * - **Bank input delay**, clock-to-output + wire + skew
+     - **250 ps** (225)
+     - **-20 ps** (33 - 50)
+   * - Left inside the bank for pin to register, 1,250 - 40 - 250
+     - 960 ps
+     -
+   * - **Bank output delay**, wire + setup + skew
+     - **150 ps** (130)
+     - **-60 ps** (-5 - 50)
+   * - Left inside the bank for register to pin, 1,250 - 40 - 150
+     - 1,060 ps
+     -
+
+A negative minimum delay is taken up inside the bank. With the hold
+uncertainty, the bank's shortest input path must take at least 30 ps, and its
+shortest output path at least 70 ps, clock-to-output included. The setup budgets leave most of the period on both sides, because
+the paths are short and the four placed contexts differ.
+
+One bank constraint set must hold in all four placed contexts. The wire
+allowance covers the longest path from a top register to a bank pin in any of
+the four placements, mirrored or not, and the skew allowance covers the clock
+arrival of each bank against its top-side registers. Flat timing with
+extracted parasitics then checks every instance in place.
+
+Top port budget
+---------------
+
+=====================  ========  ========================================
+Port group             Budget    Inside, 1,250 - 40 - budget
+=====================  ========  ========================================
+``ing_*`` in and out   550 ps    660 ps
+``list_*`` in and out  600 ps    610 ps
+``reg_*``              4 ns      5.96 ns of the 10 ns ``reg_clk`` period
+=====================  ========  ========================================
+
+The list registers stand at the east pins. A list output leaves its register
+about 115 ps after that register's clock and reaches the pin about 40 ps later.
+Counted from the mean arrival, with the register at most 25 ps from the mean,
+it arrives after about 180 ps against 610 ps. Counted from the clock pin, the
+same output would arrive after about 655 ps and miss by 45 ps, so the budget's
+reference point matters and is set in the constraints.
+
+The ingest registers stand at the north pins and ``ing_ready`` is driven from
+one, so the ingest paths have the same shape and about 660 ps of room.
+
+
+IR drop
+=======
+
+The drops of the two levels add, because a bank cell's supply passes through
+the top's mesh to the bank's M6 pins and then through the bank's own straps and
+rails. The 3% per rail is therefore shared: 2.0% for the top and 1.0% for a
+bank, 14 mV and 7 mV at the nominal 0.7 V. The top takes the larger share
+because its mesh carries the current of the whole die from the bumps, while a
+bank grid carries one bank's current over less than 100 um. Each level's
+sign-off checks its own share with 3 mW on each SRAM.
+
+
+Threshold voltage
+=================
+
+Synthesis maps to RVT cells, and timing repair may use LVT and SLVT cells.
+SLVT is held to at most 35% of the cells of each level. The paths that need it
+are the T3 decision in each bank and the crossbar's steering, a minority of the
+cells, so the limit leaves the repair room. The project's own check counts the
+share on each placed level.
+
+
+Verification
+============
+
+The Interface and a Python reference model come before the RTL. The
+self-checking top-level testbench is written from the Interface by an author
+other than the RTL's. Its runs are named by ``+test=`` and listed in the
+Design Review where they cover a case. The ``workload`` run measures the
+throughput and gives the switching activity for power.
+
+Two small Murphi models are planned before the bank and round RTL: one of the
+round, record and drain messages, and one of the table pipeline cycle by cycle
+with the combining buffer, its forwarding and the drain. Their findings, what
+they leave out, and the decisions they forced will be recorded here, and each
+counterexample becomes a bench run.
