@@ -1,0 +1,115 @@
+# Layout flow
+
+OPENROAD ?= openroad
+PICTURE_WIDTH ?= 1200
+
+# netlists and constraints of each level
+FLOW_NETLIST_dlc_bank ?= build/dlc_bank/synth.v
+FLOW_NETLIST_dlc_top ?= build/dlc_top/synth.v
+FLOW_SDC_dlc_bank = sdc/dlc_bank.sdc
+FLOW_SDC_dlc_top = sdc/dlc_top.sdc
+
+# the bank's views that the top reads
+BANK_VIEWS = build/dlc_bank/dlc_bank.lef build/dlc_bank/dlc_bank_slow.lib build/dlc_bank/dlc_bank_fast.lib \
+  build/dlc_bank/dlc_bank_typical.lib
+FLOW_VIEWS_dlc_bank =
+FLOW_VIEWS_dlc_top = $(BANK_VIEWS)
+
+# the flow's last bank netlist, scan stitched
+BANK_FLOW_NETLIST = build/dlc_bank/3_place.v
+
+# scripts of each stage
+FLOW_COMMON = flow/lib/read_design.tcl flow/lib/save.tcl flow/lib/scan.tcl flow/lib/floorplan_util.tcl
+FLOW_FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/lib/floorplan.tcl
+FLOW_PLACE_SCRIPTS = $(FLOW_COMMON) flow/lib/place.tcl flow/lib/report.tcl
+FLOW_ABSTRACT_SCRIPTS = $(FLOW_COMMON) flow/lib/abstract.tcl
+
+# environment of a layout run, with scan_en and test_mode left free
+flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
+  FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_BLOCKS=build PLATFORM_DIR=$(PLATFORM_DIR) SDC_TEST_INPUTS_FREE=1
+
+.PHONY: floorplan-bank place-bank abstract-bank floorplan-top place-top layout pictures check-floorplan check-constraints
+floorplan-bank: build/dlc_bank/2_floorplan.odb
+place-bank: build/dlc_bank/3_place.odb
+abstract-bank: $(BANK_VIEWS)
+floorplan-top: build/dlc_top/2_floorplan.odb
+place-top: build/dlc_top/3_place.odb
+layout: place-bank place-top
+pictures: $(foreach level,dlc_bank dlc_top,build/$(level)/floorplan.png build/$(level)/place.png)
+
+# keep the stamps, which make would else take for intermediate files
+.PRECIOUS: build/%/2_floorplan.stamp build/%/3_place.stamp build/dlc_bank/abstract_%.stamp
+
+# ---- Floorplan, scan swap
+
+build/%/2_floorplan.stamp: FORCE
+	$(call content_stamp,$(FLOW_NETLIST_$*) $(FLOW_SDC_$*) $(FLOW_FLOORPLAN_SCRIPTS) flow/$*/setup.tcl flow/$*/floorplan.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR) $(FLOW_NETLIST_$*))
+
+build/dlc_bank/2_floorplan.stamp: $(FLOW_NETLIST_dlc_bank)
+build/dlc_top/2_floorplan.stamp: $(FLOW_NETLIST_dlc_top) $(BANK_VIEWS)
+
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp
+	@echo "layout: floorplan of $*"
+	$(call flow_env,$*) $(PNR) flow/lib/floorplan.tcl 2>&1 | tee build/$*/2_floorplan.log
+
+# ---- Placement, scan stitching
+
+build/%/3_place.stamp: build/%/2_floorplan.odb FORCE
+	$(call content_stamp,build/$*/2_floorplan.odb $(FLOW_SDC_$*) $(FLOW_PLACE_SCRIPTS) flow/$*/setup.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+
+build/%/3_place.odb: build/%/3_place.stamp
+	@echo "layout: placement of $*"
+	$(call flow_env,$*) FLOW_DB=build/$*/2_floorplan.odb $(PNR) flow/lib/place.tcl 2>&1 | tee build/$*/3_place.log
+
+# ---- Bank views for the top, one session a corner
+
+build/dlc_bank/abstract_%.stamp: build/dlc_bank/3_place.odb FORCE
+	$(call content_stamp,build/dlc_bank/3_place.odb $(FLOW_SDC_dlc_bank) $(FLOW_ABSTRACT_SCRIPTS) flow/dlc_bank/setup.tcl,$(PNR) $(PLATFORM_DIR) $*)
+
+build/dlc_bank/dlc_bank_%.lib: build/dlc_bank/abstract_%.stamp
+	@echo "layout: bank views at the $* corner"
+	$(call flow_env,dlc_bank) FLOW_DB=build/dlc_bank/3_place.odb FLOW_CORNERS=$* SDC_DRIVING_CELLS=0 \
+	  $(PNR) flow/lib/abstract.tcl 2>&1 | tee build/dlc_bank/abstract_$*.log
+
+build/dlc_bank/dlc_bank.lef: build/dlc_bank/dlc_bank_slow.lib
+
+# ---- Pictures, drawn from the DEF
+
+picture_lefs = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(if $(filter dlc_top,$(1)),$(CURDIR)/build/dlc_bank/dlc_bank.lef)
+
+build/%/floorplan.png: build/%/2_floorplan.odb flow/lib/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/2_floorplan.def \
+	  PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$*/floorplan_picture.log 2>&1
+	@test -s $@ || { echo "layout: no picture in $@"; exit 1; }
+
+build/%/place.png: build/%/3_place.odb flow/lib/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/3_place.def \
+	  PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$*/place_picture.log 2>&1
+	@test -s $@ || { echo "layout: no picture in $@"; exit 1; }
+
+# ---- Floorplan and scan check
+
+check-floorplan: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb
+	python3 scripts/check_floorplan.py dlc_bank
+	python3 scripts/check_floorplan.py dlc_top
+
+# ---- Constraint gaps at placement
+
+# Fail on an unconstrained endpoint, a port without a delay or a loop, as the
+# placement's check lists them, and on a constraint that matched nothing.
+check-constraints: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb
+	@status=0; \
+	for level in dlc_bank dlc_top; do \
+	  report=build/$$level/3_place_constraints.rpt; \
+	  if [ ! -f $$report ]; then echo "constraints: $$level: no $$report"; status=1; continue; fi; \
+	  gaps=$$(grep -c '^Warning' $$report || true); \
+	  unmatched=$$(grep -cE 'not found|does nothing' build/$$level/3_place.log || true); \
+	  echo "constraints: $$level: $$gaps gap warnings, $$unmatched constraints that match nothing"; \
+	  grep -A4 '^Warning' $$report || true; \
+	  grep -E 'not found|does nothing' build/$$level/3_place.log || true; \
+	  if [ $$gaps -ne 0 ] || [ $$unmatched -ne 0 ]; then status=1; fi; \
+	done; \
+	exit $$status
