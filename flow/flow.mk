@@ -22,15 +22,28 @@ BANK_FLOW_NETLIST = build/dlc_bank/3_place.v
 FLOW_COMMON = flow/lib/read_design.tcl flow/lib/save.tcl flow/lib/scan.tcl flow/lib/floorplan_util.tcl
 FLOW_FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/lib/floorplan.tcl
 FLOW_PLACE_SCRIPTS = $(FLOW_COMMON) flow/lib/place.tcl flow/lib/report.tcl
+FLOW_CLOCK_SCRIPTS = $(FLOW_COMMON) flow/lib/clock.tcl flow/lib/report.tcl
+FLOW_GLOBAL_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/report.tcl
+FLOW_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/route.tcl flow/lib/report.tcl
+FLOW_FINAL_SCRIPTS = $(FLOW_COMMON) flow/lib/final.tcl flow/lib/report.tcl
 FLOW_ABSTRACT_SCRIPTS = $(FLOW_COMMON) flow/lib/abstract.tcl
+
+# threads of detailed routing, the other steps taking THREADS
+ROUTE_THREADS ?= 8
+KLAYOUT ?= klayout
 
 # environment of a layout run, with scan_en and test_mode left free
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
   FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_BLOCKS=build PLATFORM_DIR=$(PLATFORM_DIR) SDC_TEST_INPUTS_FREE=1
 
-.PHONY: floorplan-bank place-bank abstract-bank floorplan-top place-top layout pictures check-floorplan check-constraints
+.PHONY: floorplan-bank place-bank cts-bank global-route-bank route-bank final-bank abstract-bank floorplan-top \
+  place-top layout pictures check-floorplan check-constraints
 floorplan-bank: build/dlc_bank/2_floorplan.odb
 place-bank: build/dlc_bank/3_place.odb
+cts-bank: build/dlc_bank/4_cts.odb build/dlc_bank/cts.png
+global-route-bank: build/dlc_bank/5_1_grt.odb
+route-bank: build/dlc_bank/5_route.odb build/dlc_bank/route.png
+final-bank: build/dlc_bank/final.odb build/dlc_bank/final.gds build/dlc_bank/final.png
 abstract-bank: $(BANK_VIEWS)
 floorplan-top: build/dlc_top/2_floorplan.odb
 place-top: build/dlc_top/3_place.odb
@@ -38,7 +51,8 @@ layout: place-bank place-top
 pictures: $(foreach level,dlc_bank dlc_top,build/$(level)/floorplan.png build/$(level)/place.png)
 
 # keep the stamps, which make would else take for intermediate files
-.PRECIOUS: build/%/2_floorplan.stamp build/%/3_place.stamp build/dlc_bank/abstract_%.stamp
+.PRECIOUS: build/%/2_floorplan.stamp build/%/3_place.stamp build/%/4_cts.stamp build/%/5_1_grt.stamp \
+  build/%/5_route.stamp build/%/6_final.stamp build/dlc_bank/abstract_%.stamp
 
 # ---- Floorplan, scan swap
 
@@ -61,14 +75,70 @@ build/%/3_place.odb: build/%/3_place.stamp
 	@echo "layout: placement of $*"
 	$(call flow_env,$*) FLOW_DB=build/$*/2_floorplan.odb $(PNR) flow/lib/place.tcl 2>&1 | tee build/$*/3_place.log
 
+# ---- Clock tree, timing repair with propagated clocks
+
+build/%/4_cts.stamp: build/%/3_place.odb FORCE
+	$(call content_stamp,build/$*/3_place.odb $(FLOW_SDC_$*) $(FLOW_CLOCK_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+
+build/%/4_cts.odb: build/%/4_cts.stamp
+	@echo "layout: clock tree of $*"
+	$(call flow_env,$*) FLOW_DB=build/$*/3_place.odb $(PNR) flow/lib/clock.tcl 2>&1 | tee build/$*/4_cts.log
+
+# ---- Global routing, repair on its wires
+
+build/%/5_1_grt.stamp: build/%/4_cts.odb FORCE
+	$(call content_stamp,build/$*/4_cts.odb $(FLOW_SDC_$*) $(FLOW_GLOBAL_ROUTE_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+
+build/%/5_1_grt.odb: build/%/5_1_grt.stamp
+	@echo "layout: global routing of $*"
+	$(call flow_env,$*) FLOW_DB=build/$*/4_cts.odb $(PNR) flow/lib/global_route.tcl 2>&1 | tee build/$*/5_1_grt.log
+
+# ---- Detailed routing and fill
+
+build/%/5_route.stamp: build/%/5_1_grt.odb FORCE
+	$(call content_stamp,build/$*/5_1_grt.odb $(FLOW_SDC_$*) $(FLOW_ROUTE_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR) $(ROUTE_THREADS))
+
+build/%/5_route.odb: build/%/5_route.stamp
+	@echo "layout: detailed routing of $*"
+	$(call flow_env,$*) FLOW_DB=build/$*/5_1_grt.odb FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(PNR) flow/lib/route.tcl 2>&1 | tee build/$*/5_route.log
+
+# ---- Final database, netlist, parasitics and GDS
+
+build/%/6_final.stamp: build/%/5_route.odb FORCE
+	$(call content_stamp,build/$*/5_route.odb $(FLOW_SDC_$*) $(FLOW_FINAL_SCRIPTS) flow/$*/setup.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+
+build/%/final.odb: build/%/6_final.stamp
+	@echo "layout: final database of $*"
+	$(call flow_env,$*) FLOW_DB=build/$*/5_route.odb $(PNR) flow/lib/final.tcl 2>&1 | tee build/$*/6_final.log
+
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+# The SRAMs have no layout of their own, so their cells stay empty in the GDS.
+gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(call picture_lefs,$(1))
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
+GDS_BLOCKS_dlc_top = build/dlc_bank/final.gds
+
+build/%/final.gds: build/%/final.def flow/lib/merge_gds.py
+	@echo "layout: GDS of $*"
+	$(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=build/$*/final.def \
+	  -rd lef_files="$(call gds_lefs,$*)" -rd gds_files="$(GDS_CELLS) $(GDS_BLOCKS_$*)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$* -rd gds_file=$@ \
+	  -r flow/lib/merge_gds.py 2>&1 | tee build/$*/final_gds.log
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
 # ---- Bank views for the top, one session a corner
 
-build/dlc_bank/abstract_%.stamp: build/dlc_bank/3_place.odb FORCE
-	$(call content_stamp,build/dlc_bank/3_place.odb $(FLOW_SDC_dlc_bank) $(FLOW_ABSTRACT_SCRIPTS) flow/dlc_bank/setup.tcl,$(PNR) $(PLATFORM_DIR) $*)
+build/dlc_bank/abstract_%.stamp: build/dlc_bank/final.odb build/dlc_bank/final.spef FORCE
+	$(call content_stamp,build/dlc_bank/final.odb build/dlc_bank/final.spef $(FLOW_SDC_dlc_bank) $(FLOW_ABSTRACT_SCRIPTS) flow/dlc_bank/setup.tcl,$(PNR) $(PLATFORM_DIR) $*)
 
 build/dlc_bank/dlc_bank_%.lib: build/dlc_bank/abstract_%.stamp
 	@echo "layout: bank views at the $* corner"
-	$(call flow_env,dlc_bank) FLOW_DB=build/dlc_bank/3_place.odb FLOW_CORNERS=$* SDC_DRIVING_CELLS=0 \
+	$(call flow_env,dlc_bank) FLOW_DB=build/dlc_bank/final.odb FLOW_SPEF=build/dlc_bank/final.spef \
+	  FLOW_CORNERS=$* SDC_DRIVING_CELLS=0 \
 	  $(PNR) flow/lib/abstract.tcl 2>&1 | tee build/dlc_bank/abstract_$*.log
 
 build/dlc_bank/dlc_bank.lef: build/dlc_bank/dlc_bank_slow.lib
@@ -88,6 +158,24 @@ build/%/place.png: build/%/3_place.odb flow/lib/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/3_place.def \
 	  PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$*/place_picture.log 2>&1
+	@test -s $@ || { echo "layout: no picture in $@"; exit 1; }
+
+build/%/cts.png: build/%/4_cts.odb flow/lib/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/4_cts.def \
+	  PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$*/cts_picture.log 2>&1
+	@test -s $@ || { echo "layout: no picture in $@"; exit 1; }
+
+build/%/route.png: build/%/5_route.odb flow/lib/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/5_route.def \
+	  PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$*/route_picture.log 2>&1
+	@test -s $@ || { echo "layout: no picture in $@"; exit 1; }
+
+build/%/final.png: build/%/final.def flow/lib/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/final.def \
+	  PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$*/final_picture.log 2>&1
 	@test -s $@ || { echo "layout: no picture in $@"; exit 1; }
 
 # ---- Floorplan and scan check

@@ -7,15 +7,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_routing_layers M4-M6
 
-# aim at 200 ps of insertion inside the bank, with the skew bounded
-set clock_insertion_target 200
-set clock_max_skew 20
-
-# Hang the table SRAMs' clock pins on the register tree after it is built, so
-# that the tree builder does not give them a macro tree of their own.
+# Clock each table SRAM through a buffer of its own just in front of its clock
+# pins, so that the tree balances the SRAMs with the registers at about 200 ps.
 set clock_sram_pins {rclk wclk}
+set sram_clock_buffer BUFx4f_ASAP7_75t_R
+set sram_clock_buffer_offset 1.5
 
-# repair hold at both corners, with room for the SRAM inputs' hold at the far edge
-set hold_margin 10
-set sram_hold_margin 50
-set hold_buffer BUFx2_ASAP7_75t_R
+# buffer for input ports that meet logic
+set port_buffer BUFx2_ASAP7_75t_R
+
+# repair setup and hold at both corners after the tree
+set setup_margin 10
+set hold_margin 20
+set hold_buffer_percent 30

@@ -1,13 +1,13 @@
 # Bank floorplan
 
-# size the core from the scan netlist, the table SRAMs and the taps
+# size the core from the placed scan netlist, the table SRAMs and the taps
 set table_srams [find_insts $table_sram_pattern 1]
 set sram_area 0.0
 foreach inst $table_srams {
   set master [$inst getMaster]
   set sram_area [expr {$sram_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set cell_area [scan_cell_area]
+set cell_area [expr {[scan_cell_area] * (1 + $placement_growth)}]
 set tap_cell [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[ord::dbu_to_microns [$tap_cell getWidth]] * [ord::dbu_to_microns [$tap_cell getHeight]]}]
 set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
@@ -21,7 +21,7 @@ set core_width [snap_up [expr {$core_area / $core_height}] 0.054]
 set core_height [snap_up $core_height 0.54]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2 after scan, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+puts [format "outline: cells %.1f um2 after scan and placement, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $sram_area $core_width $core_height $die_width $die_height]
 
 # lay out the rows and tracks
@@ -37,8 +37,8 @@ set core_top [expr {$core_margin + $core_height}]
 # place the table SRAMs, even sets in the upper row and odd sets in the lower
 set sram_width [ord::dbu_to_microns [[[lindex $table_srams 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $table_srams 0] getMaster] getHeight]]
-set far_column [expr {$core_left + $table_sram_edge_gap}]
-set near_column [expr {$far_column + $sram_width + $table_sram_channel}]
+set far_column [snap_up [expr {$core_left + $table_sram_edge_gap}] $table_sram_grid]
+set near_column [snap_up [expr {$far_column + $sram_width + $table_sram_channel}] $table_sram_grid]
 set lower_row [expr {$core_bottom + ($core_height - 2 * $sram_height - $table_sram_row_gap) / 2}]
 set upper_row [expr {$lower_row + $sram_height + $table_sram_row_gap}]
 foreach inst $table_srams x [list $near_column $far_column $near_column $far_column] \

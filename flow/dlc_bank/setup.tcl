@@ -14,6 +14,10 @@ set max_routing_layer M6
 
 # floorplan outline
 set target_utilization 0.52
+
+# Size the core for the placed design, since timing-driven placement adds
+# about 4% to the scan netlist's cell area in buffers and larger cells.
+set placement_growth 0.04
 set core_aspect 0.93
 set core_margin 1.08
 set tap_distance 25
@@ -24,6 +28,10 @@ set table_sram_pattern *fakeregfile*
 set table_sram_edge_gap 1.08
 set table_sram_channel 10.8
 set table_sram_row_gap 2.16
+
+# Put both SRAM columns on one grid of the M3 and M4 tracks and the sites. A
+# column off it left the router hundreds of spacing faults at its M4 pins.
+set table_sram_grid 0.432
 
 # Put every pin on the spine-facing (east) edge, in its upper part, so that in the
 # south banks no pin faces the staging SRAMs at the top; groups from the top down.

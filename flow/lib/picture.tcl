@@ -13,7 +13,7 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 puts "picture: [gui::enabled] [[ord::get_db_block] getName]"
 
-# draw cells, macros, pins and regions, without the supply straps and signal wires
+# draw cells, macros, pins and regions, without the supply straps
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
@@ -22,6 +22,15 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Misc/Regions" visible true
+
+# show the clock nets on a clock tree, and every signal wire once routed
+if {[info exists ::env(PICTURE_CLOCK)]} {
+  gui::set_display_controls "Nets/Clock" visible true
+}
+if {[info exists ::env(PICTURE_WIRES)]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Blockages/*" visible true
 set die [[ord::get_db_block] getDieArea]
