@@ -342,9 +342,14 @@ The closing round completes at the first edge at which all three hold:
 
 A record reaches its table within 10 cycles of its acceptance when nothing
 contends, and the count covers contention and spills. You cannot see the
-count. What you can check is that every page record tagged to the older round
-is in that round's output, and that completion never comes less than 10 cycles
-after the last pass.
+count, but you can see its effect. The bank reports a record's landing three
+cycles after the table decision, so the count falls at E12. A page record of
+the older round that is accepted, uncontended, in the cycle of the last pass
+therefore delays completion, and every later word of the round, by exactly one
+cycle against the same round without that record. A record that took longer
+than 10 cycles to reach its table would delay it by more. You can also check
+that every page record tagged to the older round is in that round's output,
+and that completion never comes less than 10 cycles after the last pass.
 
 At completion the older slot starts to drain and ``STATUS`` shows the drain in
 progress. The drain ends when the round's end-of-round word is transferred at
@@ -419,11 +424,14 @@ the same slot. These filters are cleared for a slot when its round completes,
 so a region that spills again in a later round of the same slot is marked
 again.
 
-Which records spill depends on the order in which a set receives its pages,
-and that order depends on internal timing. A set spills only when it already
-holds four other pages of either open round. While no bank set holds more than
-four distinct pages across both open rounds, nothing spills and the output is
-exactly predictable.
+Which records spill depends on the order in which a set receives its pages.
+That order is the order of acceptance, and port order within one cycle,
+because every queue on the way keeps its order and each table pipeline takes
+its oldest record first. A set spills only when it already holds four other
+pages of either open round. The one outcome that depends on internal timing is
+a drain that frees ways while newer-round records of the same set arrive: a
+record may then find a way that the drain has just freed, or spill, and both
+outcomes are correct. Outside that case the output is exactly predictable.
 
 Repeats
 -------
