@@ -1,0 +1,125 @@
+# Project checks beyond sign-off
+
+CHECKS_DIR = build/checks
+CHECK_CORNERS = slow fast
+CHECK_MODES = func shift
+
+# inputs of the checks, the routed levels by default
+CHECK_BANK_NETLIST ?= build/dlc_bank/final.v
+CHECK_BANK_DEF ?= build/dlc_bank/final.def
+CHECK_TOP_NETLIST ?= build/dlc_top/final.v
+CHECK_TOP_DEF ?= build/dlc_top/final.def
+CHECK_BANK_SYNTH = build/dlc_bank/synth.v
+CHECK_TOP_SYNTH = build/dlc_top/synth.v
+
+# A level's parasitics of one corner, or its only SPEF, picked by the shell
+# for a corner named by a shell variable. CHECK_BANK_SPEF and CHECK_TOP_SPEF
+# override both.
+check_spef = $(or $(CHECK_$(1)_SPEF),$$(f=build/$(2)/final_$(3).spef; [ -f $$f ] || f=build/$(2)/final.spef; echo $$f))
+
+# environment of a timer session: level, corner, mode
+check_timer_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) \
+  CHECK_BANK_NETLIST=$(CHECK_BANK_NETLIST) CHECK_BANK_SPEF=$(call check_spef,BANK,dlc_bank,$(2)) \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(call check_spef,TOP,dlc_top,$(2))
+
+.PHONY: checks check-scan check-scan-bank check-scan-top check-reset check-flat check-clock check-clock-bank \
+  check-targets check-bad
+
+checks: check-scan check-reset check-flat check-clock check-clock-bank check-targets
+
+# ---- Scan shift through every chain
+
+check-scan: check-scan-bank check-scan-top
+
+check-scan-bank:
+	@mkdir -p $(CHECKS_DIR)
+	SIM="$(SIM)" python3 -B scripts/scan_shift.py dlc_bank --netlist $(CHECK_BANK_NETLIST) \
+	  --out $(CHECKS_DIR)/scan_dlc_bank 2>&1 | tee $(CHECKS_DIR)/scan_dlc_bank.log
+
+check-scan-top:
+	@mkdir -p $(CHECKS_DIR)
+	SIM="$(SIM)" python3 -B scripts/scan_shift.py dlc_top --netlist $(CHECK_TOP_NETLIST) \
+	  --bank-netlist $(CHECK_BANK_NETLIST) --out $(CHECKS_DIR)/scan_dlc_top 2>&1 | tee $(CHECKS_DIR)/scan_dlc_top.log
+
+# ---- Four-state reset simulation: RTL, synthesized and stitched netlists
+
+check-reset:
+	@mkdir -p $(CHECKS_DIR)
+	SIM="$(SIM)" python3 -B scripts/reset_x.py --rtl $(TOP_SOURCES) \
+	  --netlist synthesized $(CHECK_TOP_SYNTH) $(CHECK_BANK_SYNTH) \
+	  --netlist stitched $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
+	  --out $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset.log
+
+# ---- Flat timing and clock over both levels, one corner and mode a session
+
+check-flat:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  for mode in $(CHECK_MODES); do \
+	    log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	    echo "flat: $$mode at $$corner, log $$log"; \
+	    env $(call check_timer_env,dlc_top,$$corner,$$mode) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep '^flat: ' $$log || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat: FAIL in at least one session"; else echo "flat: PASS in every session"; fi; \
+	exit $$status
+
+check-clock:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clock/dlc_top_$$corner.log; \
+	  echo "clock: dlc_top at $$corner, log $$log"; \
+	  env $(call check_timer_env,dlc_top,$$corner,func) $(PNR) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep '^clock: ' $$log || status=1; \
+	done; \
+	exit $$status
+
+# the bank's own share of insertion and skew
+check-clock-bank:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clock/dlc_bank_$$corner.log; \
+	  echo "clock: dlc_bank at $$corner, log $$log"; \
+	  env $(call check_timer_env,dlc_bank,$$corner,func) $(PNR) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep '^clock: ' $$log || status=1; \
+	done; \
+	exit $$status
+
+# ---- Utilization, channels and SLVT share of the routed levels
+
+check-targets:
+	@mkdir -p $(CHECKS_DIR)
+	python3 -B scripts/check_targets.py --bank-def $(CHECK_BANK_DEF) --top-def $(CHECK_TOP_DEF) 2>&1 \
+	  | tee $(CHECKS_DIR)/targets.log
+
+# ---- Each check on a corrupted input, which must fail
+
+BAD_DIR = $(CHECKS_DIR)/bad
+
+# run a check that must fail: $(1) name, $(2) command
+define expect_failure
+	@echo "bad input: $(1)"
+	@if $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+	  echo "bad input: $(1) passed, the check is blind to it"; exit 1; \
+	else \
+	  grep -E ': (FAIL|PASS)' $(BAD_DIR)/$(1).log | tail -n 4; echo "bad input: $(1) failed as it must"; \
+	fi
+endef
+
+check-bad:
+	@mkdir -p $(BAD_DIR)
+	python3 -B scripts/bad_inputs.py scan_enable $(CHECK_BANK_NETLIST) $(BAD_DIR)/dlc_bank_scan_enable.v
+	python3 -B scripts/bad_inputs.py output_driver $(CHECK_TOP_SYNTH) $(BAD_DIR)/dlc_top_list_valid.v
+	python3 -B scripts/bad_inputs.py clock_capacitance $(call check_spef,BANK,dlc_bank,slow) $(BAD_DIR)/dlc_bank_clock.spef
+	python3 -B scripts/bad_inputs.py clock_capacitance $(call check_spef,TOP,dlc_top,slow) $(BAD_DIR)/dlc_top_clock.spef
+	python3 -B scripts/bad_inputs.py bank_moved $(CHECK_TOP_DEF) $(BAD_DIR)/dlc_top_bank_moved.def
+	$(call expect_failure,scan,SIM="$(SIM)" python3 -B scripts/scan_shift.py dlc_bank --netlist $(BAD_DIR)/dlc_bank_scan_enable.v --out $(BAD_DIR)/scan)
+	$(call expect_failure,reset,SIM="$(SIM)" python3 -B scripts/reset_x.py --netlist synthesized $(BAD_DIR)/dlc_top_list_valid.v $(CHECK_BANK_SYNTH) --out $(BAD_DIR)/reset)
+	$(call expect_failure,flat,env $(call check_timer_env,dlc_top,slow,func) CHECK_TOP_SPEF=$(BAD_DIR)/dlc_top_clock.spef $(PNR) scripts/flat_timing.tcl)
+	$(call expect_failure,clock,env $(call check_timer_env,dlc_top,slow,func) CHECK_TOP_SPEF=$(BAD_DIR)/dlc_top_clock.spef $(PNR) scripts/clock_tree.tcl)
+	$(call expect_failure,clock_bank,env $(call check_timer_env,dlc_bank,slow,func) CHECK_BANK_SPEF=$(BAD_DIR)/dlc_bank_clock.spef $(PNR) scripts/clock_tree.tcl)
+	$(call expect_failure,targets,python3 -B scripts/check_targets.py --bank-def $(CHECK_BANK_DEF) --top-def $(BAD_DIR)/dlc_top_bank_moved.def)
