@@ -259,9 +259,28 @@ module dlc_set_table (
   assign spill_head_region = spill_head_entry[31:1];
   assign spill_head_slot = spill_head_entry[0];
 
+  // Judge the checks only after a reset of eight cycles or more. The state before it is
+  // unknown or random, and a random start of the synchronizers can give a shorter pulse
+  // that resets only some units. The count feeds nothing but the checks, so synthesis
+  // removes it.
+  logic [3:0] reset_length = 4'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_length != 4'd8) begin
+      if (rst) begin
+        reset_length <= reset_length + 4'd1;
+      end else begin
+        reset_length <= 4'd0;
+      end
+    end
+  end
+
+  assign reset_seen = reset_length == 4'd8;
+
   // check the spill FIFO and the drain issue order
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (spill_count_next <= 5'(SPILL_DEPTH));
       assert (!(spill_pop && !spill_available));
       assert (!(even_drain_done && odd_drain_done));

@@ -11,7 +11,10 @@ package dlc_pkg;
 
   // bank port flow control
   localparam int DRAIN_CREDITS = 8;
-  localparam int SPILL_CREDITS = 4;
+
+  // A spill credit takes six cycles from the bank's send to its reuse, so six credits
+  // let a bank send a spill in every cycle.
+  localparam int SPILL_CREDITS = 6;
 
   // record and key widths
   localparam int KEY_WIDTH = 38;

@@ -61,11 +61,11 @@ module dlc_bitmap
   logic [1:0][FILTER_DEPTH-1:0]       filter_valid;
   logic [1:0][FILTER_DEPTH-1:0][14:0] filter_region;
   logic [1:0][FILTER_INDEX-1:0]       filter_pointer;
-  logic                               pick_first;
-  logic                               pick_second;
-  logic                               first_hit;
-  logic                               second_hit;
-  logic                               second_repeat;
+  logic [3:0]                         head_hit;
+  logic [3:0]                         head_new;
+  logic [3:0][3:0]                    head_same;
+  logic [3:0]                         head_order;
+  logic [3:0]                         head_repeat;
   logic [3:0]                         candidate_drop;
   logic [3:0]                         candidate_take;
   logic [1:0]                         take_rotate;
@@ -74,6 +74,8 @@ module dlc_bitmap
   logic [1:0]                         first_bank;
   logic [1:0]                         second_bank;
   logic [1:0]                         bank_index;
+  logic [1:0]                         repeat_index;
+  logic [1:0]                         ahead_index;
   logic [14:0]                        first_region;
   logic [14:0]                        second_region;
   logic                               first_slot;
@@ -83,9 +85,6 @@ module dlc_bitmap
   logic [ABSORB_DEPTH-1:0]         absorb_valid;
   logic [ABSORB_DEPTH-1:0][14:0]   absorb_region;
   logic [ABSORB_DEPTH-1:0]         absorb_slot;
-  logic [ABSORB_DEPTH+1:0]         absorb_valid_padded;
-  logic [ABSORB_DEPTH+1:0][14:0]   absorb_region_padded;
-  logic [ABSORB_DEPTH+1:0]         absorb_slot_padded;
   logic [ABSORB_DEPTH-1:0]         absorb_valid_shifted;
   logic [ABSORB_DEPTH-1:0][14:0]   absorb_region_shifted;
   logic [ABSORB_DEPTH-1:0]         absorb_slot_shifted;
@@ -260,21 +259,64 @@ module dlc_bitmap
     end
   end
 
-  // pick up to two heads below 64 GB, starting at a rotating bank
-  // Only the picked heads are compared with the filter, which halves the compare logic.
+  // compare every queue head with the filter of its slot
+  // Each bank can send a spill in every cycle, and most are repeats, so every head is
+  // judged in every cycle and only new regions wait for the two absorb places.
   always_comb begin
-    pick_first = 1'b0;
-    pick_second = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      head_hit[bank] = 1'b0;
+      for (int entry = 0; entry < FILTER_DEPTH; entry++) begin
+        if (filter_valid[queue_slot[bank][0]][entry] && filter_region[queue_slot[bank][0]][entry] == queue_region[bank][0]) begin
+          head_hit[bank] = 1'b1;
+        end
+      end
+      head_new[bank] = queue_valid[bank][0] & ~queue_above[bank][0] & ~head_hit[bank];
+    end
+  end
+
+  // find heads that repeat another new head
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int other = 0; other < 4; other++) begin
+        head_same[bank][other] = (queue_slot[bank][0] == queue_slot[other][0])
+                               && (queue_region[bank][0] == queue_region[other][0]);
+      end
+    end
+  end
+
+  // Hold a head that repeats a new head ahead of it in this cycle's order. That head
+  // enters the filter when it is taken, so the repeat drops a cycle later.
+  always_comb begin
+    for (int offset = 0; offset < 4; offset++) begin
+      repeat_index = take_rotate + 2'(offset);
+      head_repeat[repeat_index] = 1'b0;
+      for (int ahead = 0; ahead < offset; ahead++) begin
+        ahead_index = take_rotate + 2'(ahead);
+        if (head_new[ahead_index] && head_same[repeat_index][ahead_index]) begin
+          head_repeat[repeat_index] = 1'b1;
+        end
+      end
+    end
+    head_order = head_new & ~head_repeat;
+  end
+
+  // take up to two new regions, starting at a rotating bank
+  assign absorb_room_one = ~absorb_valid[ABSORB_DEPTH-1];
+  assign absorb_room_two = ~absorb_valid[ABSORB_DEPTH-2];
+
+  always_comb begin
+    take_first = 1'b0;
+    take_second = 1'b0;
     first_bank = '0;
     second_bank = '0;
     for (int offset = 0; offset < 4; offset++) begin
       bank_index = take_rotate + 2'(offset);
-      if (queue_valid[bank_index][0] && !queue_above[bank_index][0]) begin
-        if (!pick_first) begin
-          pick_first = 1'b1;
+      if (head_order[bank_index]) begin
+        if (!take_first) begin
+          take_first = absorb_room_one;
           first_bank = bank_index;
-        end else if (!pick_second) begin
-          pick_second = 1'b1;
+        end else if (!take_second) begin
+          take_second = absorb_room_two;
           second_bank = bank_index;
         end
       end
@@ -285,50 +327,11 @@ module dlc_bitmap
     second_slot = queue_slot[second_bank][0];
   end
 
-  // compare the picked heads with the filter of their slot
-  always_comb begin
-    first_hit = 1'b0;
-    second_hit = 1'b0;
-    for (int entry = 0; entry < FILTER_DEPTH; entry++) begin
-      if (filter_valid[first_slot][entry] && filter_region[first_slot][entry] == first_region) begin
-        first_hit = 1'b1;
-      end
-      if (filter_valid[second_slot][entry] && filter_region[second_slot][entry] == second_region) begin
-        second_hit = 1'b1;
-      end
-    end
-  end
-
-  // hold the second head while it repeats the first
-  // The first enters the filter this cycle if taken, so the second drops next cycle.
-  assign second_repeat = second_slot == first_slot && second_region == first_region;
-
-  // take up to two new regions
-  assign absorb_room_one = ~absorb_valid[ABSORB_DEPTH-1];
-  assign absorb_room_two = ~absorb_valid[ABSORB_DEPTH-2];
-
-  always_comb begin
-    take_first = 1'b0;
-    take_second = 1'b0;
-    if (pick_first && !first_hit && absorb_room_one) begin
-      take_first = 1'b1;
-    end
-    if (pick_second && !second_hit && !(second_repeat && !first_hit)) begin
-      take_second = take_first ? absorb_room_two : absorb_room_one;
-    end
-  end
-
-  // drop heads above 64 GB and picked heads that hit the filter
+  // drop heads above 64 GB and heads that hit the filter
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      candidate_drop[bank] = queue_valid[bank][0] & queue_above[bank][0];
+      candidate_drop[bank] = queue_valid[bank][0] & (queue_above[bank][0] | head_hit[bank]);
       candidate_take[bank] = 1'b0;
-    end
-    if (pick_first && first_hit) begin
-      candidate_drop[first_bank] = 1'b1;
-    end
-    if (pick_second && second_hit) begin
-      candidate_drop[second_bank] = 1'b1;
     end
     if (take_first) begin
       candidate_take[first_bank] = 1'b1;
@@ -383,18 +386,23 @@ module dlc_bitmap
   assign absorb_pop_count = {1'b0, accept_a} + {1'b0, accept_b};
 
   always_comb begin
-    absorb_valid_padded = {2'b00, absorb_valid};
-    absorb_region_padded = '0;
-    absorb_slot_padded = '0;
-    for (int entry = 0; entry < ABSORB_DEPTH; entry++) begin
-      absorb_region_padded[entry] = absorb_region[entry];
-      absorb_slot_padded[entry] = absorb_slot[entry];
-    end
-    for (int entry = 0; entry < ABSORB_DEPTH; entry++) begin
-      absorb_valid_shifted[entry] = absorb_valid_padded[entry + int'(absorb_pop_count)];
-      absorb_region_shifted[entry] = absorb_region_padded[entry + int'(absorb_pop_count)];
-      absorb_slot_shifted[entry] = absorb_slot_padded[entry + int'(absorb_pop_count)];
-    end
+    case (absorb_pop_count)
+      2'd1: begin
+        absorb_valid_shifted = absorb_valid >> 1;
+        absorb_region_shifted = absorb_region >> 15;
+        absorb_slot_shifted = absorb_slot >> 1;
+      end
+      2'd2: begin
+        absorb_valid_shifted = absorb_valid >> 2;
+        absorb_region_shifted = absorb_region >> 30;
+        absorb_slot_shifted = absorb_slot >> 2;
+      end
+      default: begin
+        absorb_valid_shifted = absorb_valid;
+        absorb_region_shifted = absorb_region;
+        absorb_slot_shifted = absorb_slot;
+      end
+    endcase
     absorb_first_here = ~absorb_valid_shifted & {absorb_valid_shifted[ABSORB_DEPTH-2:0], 1'b1};
     absorb_second_here = {absorb_first_here[ABSORB_DEPTH-2:0], 1'b0};
   end
@@ -762,17 +770,35 @@ module dlc_bitmap
     end
   end
 
-  // check the queues and the ordering that the walk relies on
-  // Compare with !== so that unknown state before the first reset is no failure.
+  // Judge the checks only after a reset of eight cycles or more. The state before it is
+  // unknown or random, and a random start of the synchronizers can give a shorter pulse
+  // that resets only some units. The count feeds nothing but the checks, so synthesis
+  // removes it.
+  logic [3:0] reset_length = 4'd0;
+  logic       reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ((queue_overflow != '0) !== 1'b1);
-      assert ((pending_overflow != '0) !== 1'b1);
-      assert ((result_overflow != '0) !== 1'b1);
-      assert ((init_active && input_valid != '0) !== 1'b1);
-      assert ((drain_start && walk_running) !== 1'b1);
+    if (reset_length != 4'd8) begin
+      if (rst) begin
+        reset_length <= reset_length + 4'd1;
+      end else begin
+        reset_length <= 4'd0;
+      end
+    end
+  end
+
+  assign reset_seen = reset_length == 4'd8;
+
+  // check the queues and the ordering that the walk relies on
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (queue_overflow == '0);
+      assert (pending_overflow == '0);
+      assert (result_overflow == '0);
+      assert (!(init_active && input_valid != '0));
+      assert (!(drain_start && walk_running));
       for (int bank = 0; bank < 4; bank++) begin
-        assert ((walk_running && input_valid[bank] && input_slot[bank] == walk_slot) !== 1'b1);
+        assert (!(walk_running && input_valid[bank] && input_slot[bank] == walk_slot));
       end
     end
   end

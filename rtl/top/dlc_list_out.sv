@@ -178,12 +178,30 @@ module dlc_list_out (
     end
   end
 
-  // check the round order
-  // Compare with !== so that unknown state before the first reset is no failure.
+  // Judge the checks only after a reset of eight cycles or more. The state before it is
+  // unknown or random, and a random start of the synchronizers can give a shorter pulse
+  // that resets only some units. The count feeds nothing but the checks, so synthesis
+  // removes it.
+  logic [3:0] reset_length = 4'd0;
+  logic       reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ((drain_start && state != LIST_IDLE) !== 1'b1);
-      assert ((region_valid && state != LIST_REGIONS && state != LIST_IDLE) !== 1'b1);
+    if (reset_length != 4'd8) begin
+      if (rst) begin
+        reset_length <= reset_length + 4'd1;
+      end else begin
+        reset_length <= 4'd0;
+      end
+    end
+  end
+
+  assign reset_seen = reset_length == 4'd8;
+
+  // check the round order
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!(drain_start && state != LIST_IDLE));
+      assert (!(region_valid && state != LIST_REGIONS && state != LIST_IDLE));
     end
   end
 

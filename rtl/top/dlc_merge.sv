@@ -276,15 +276,33 @@ module dlc_merge
     end
   end
 
-  // check the FIFOs, the drain window and the ascending bases within a set
-  // Compare with !== so that unknown state before the first reset is no failure.
+  // Judge the checks only after a reset of eight cycles or more. The state before it is
+  // unknown or random, and a random start of the synchronizers can give a shorter pulse
+  // that resets only some units. The count feeds nothing but the checks, so synthesis
+  // removes it.
+  logic [3:0] reset_length = 4'd0;
+  logic       reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ((fifo_overflow != '0) !== 1'b1);
-      assert ((input_valid != '0 && !merging) !== 1'b1);
-      assert ((step && any_candidate && !group_hit && group_valid && group_in_set && min_base <= group_base) !== 1'b1);
+    if (reset_length != 4'd8) begin
+      if (rst) begin
+        reset_length <= reset_length + 4'd1;
+      end else begin
+        reset_length <= 4'd0;
+      end
+    end
+  end
+
+  assign reset_seen = reset_length == 4'd8;
+
+  // check the FIFOs, the drain window and the ascending bases within a set
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (fifo_overflow == '0);
+      assert (!(input_valid != '0 && !merging));
+      assert (!(step && any_candidate && !group_hit && group_valid && group_in_set && min_base <= group_base));
       for (int bank = 0; bank < 4; bank++) begin
-        assert ((fifo_valid[bank][0] && fifo_none[bank][0] && !fifo_end[bank][0]) !== 1'b1);
+        assert (!(fifo_valid[bank][0] && fifo_none[bank][0] && !fifo_end[bank][0]));
       end
     end
   end

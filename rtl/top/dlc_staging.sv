@@ -174,13 +174,31 @@ module dlc_staging (
   assign stage_word = output_word[0];
   assign stage_empty = (closed == '0) & (write_count == '0) & ~read_pending & ~output_valid[0];
 
-  // check the buffer order and the output queue
-  // Compare with !== so that unknown state before the first reset is no failure.
+  // Judge the checks only after a reset of eight cycles or more. The state before it is
+  // unknown or random, and a random start of the synchronizers can give a shorter pulse
+  // that resets only some units. The count feeds nothing but the checks, so synthesis
+  // removes it.
+  logic [3:0] reset_length = 4'd0;
+  logic       reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (output_overflow !== 1'b1);
-      assert ((write_go && close_partial) !== 1'b1);
-      assert ((closed[read_buffer] == 1'b0 && closed[~read_buffer] == 1'b1) !== 1'b1);
+    if (reset_length != 4'd8) begin
+      if (rst) begin
+        reset_length <= reset_length + 4'd1;
+      end else begin
+        reset_length <= 4'd0;
+      end
+    end
+  end
+
+  assign reset_seen = reset_length == 4'd8;
+
+  // check the buffer order and the output queue
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!output_overflow);
+      assert (!(write_go && close_partial));
+      assert (!(closed[read_buffer] == 1'b0 && closed[~read_buffer] == 1'b1));
     end
   end
 

@@ -80,8 +80,7 @@ module dlc_watermark
   logic [3:0]                  cycles_since_pass;
   logic                        settled;
   logic                        complete;
-  logic [1:0][INFLIGHT_WIDTH-1:0] tagged_total;
-  logic [1:0][INFLIGHT_WIDTH-1:0] landed_total;
+  logic [1:0][INFLIGHT_WIDTH-1:0] inflight;
   logic [1:0][5:0]             landed_sum;
   logic                        gated_cut_clk;
   logic [15:0]                 scan_distance;
@@ -175,11 +174,12 @@ module dlc_watermark
                   + 6'(bank_landed1[3]) + 6'(bitmap_landed1);
   end
 
-  // count records in flight per slot as tagged minus landed totals
-  // Add every possible lane count ahead, because the lane tags arrive late in the cycle.
+  // count records in flight per slot
+  // Subtract the landings first and add every possible lane count ahead, because the
+  // lane tags arrive late in the cycle.
   logic [1:0][2:0] tagged_count;
-  logic [1:0][4:0][INFLIGHT_WIDTH-1:0] tagged_candidate;
-  logic [1:0][INFLIGHT_WIDTH-1:0] landed_now;
+  logic [1:0][INFLIGHT_WIDTH-1:0] inflight_landed;
+  logic [1:0][4:0][INFLIGHT_WIDTH-1:0] inflight_candidate;
   logic [1:0]      inflight_zero;
 
   always_comb begin
@@ -188,28 +188,26 @@ module dlc_watermark
       for (int lane = 0; lane < 4; lane++) begin
         tagged_count[slot] = tagged_count[slot] + 3'(lane_page[lane] & (lane_slot[lane] == 1'(slot)));
       end
+      inflight_landed[slot] = inflight[slot] - INFLIGHT_WIDTH'(landed_sum[slot]);
       for (int count = 0; count < 5; count++) begin
-        tagged_candidate[slot][count] = tagged_total[slot] + INFLIGHT_WIDTH'(count);
+        inflight_candidate[slot][count] = inflight_landed[slot] + INFLIGHT_WIDTH'(count);
       end
-      landed_now[slot] = landed_total[slot] + INFLIGHT_WIDTH'(landed_sum[slot]);
-      inflight_zero[slot] = tagged_total[slot] == landed_now[slot];
+      inflight_zero[slot] = inflight_landed[slot] == '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tagged_total <= '0;
-      landed_total <= '0;
+      inflight <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         case (tagged_count[slot])
-          3'd0: tagged_total[slot] <= tagged_candidate[slot][0];
-          3'd1: tagged_total[slot] <= tagged_candidate[slot][1];
-          3'd2: tagged_total[slot] <= tagged_candidate[slot][2];
-          3'd3: tagged_total[slot] <= tagged_candidate[slot][3];
-          default: tagged_total[slot] <= tagged_candidate[slot][4];
+          3'd0: inflight[slot] <= inflight_candidate[slot][0];
+          3'd1: inflight[slot] <= inflight_candidate[slot][1];
+          3'd2: inflight[slot] <= inflight_candidate[slot][2];
+          3'd3: inflight[slot] <= inflight_candidate[slot][3];
+          default: inflight[slot] <= inflight_candidate[slot][4];
         endcase
-        landed_total[slot] <= landed_now[slot];
       end
     end
   end
@@ -338,14 +336,29 @@ module dlc_watermark
   assign older_slot = older_round[0];
   assign newest_slot = newest_round[0];
 
+  // Judge the checks only after a reset of eight cycles or more. The state before it is
+  // unknown or random, and a random start of the synchronizers can give a shorter pulse
+  // that resets only some units. The count feeds nothing but the checks, so synthesis
+  // removes it.
+  logic [3:0] reset_length = 4'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_length != 4'd8) begin
+      if (rst) begin
+        reset_length <= reset_length + 4'd1;
+      end else begin
+        reset_length <= 4'd0;
+      end
+    end
+  end
+
+  assign reset_seen = reset_length == 4'd8;
+
   // check the in-flight counts
   for (genvar slot = 0; slot < 2; slot++) begin : g_inflight_check
-    logic [INFLIGHT_WIDTH-1:0] outstanding;
-
-    assign outstanding = tagged_total[slot] - landed_now[slot];
-
     inflight_never_negative: assert property (
-      @(posedge clk) disable iff (rst !== 1'b0) !outstanding[INFLIGHT_WIDTH-1]
+      @(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !inflight_landed[slot][INFLIGHT_WIDTH-1]
     );
   end
 

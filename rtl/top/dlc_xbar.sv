@@ -144,6 +144,25 @@ module dlc_xbar
     assign bank_landed1[bank] = landed1_q;
   end
 
+  // Judge the checks only after a reset of eight cycles or more. The state before it is
+  // unknown or random, and a random start of the synchronizers can give a shorter pulse
+  // that resets only some units. The count feeds nothing but the checks, so synthesis
+  // removes it.
+  logic [3:0] reset_length = 4'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_length != 4'd8) begin
+      if (rst) begin
+        reset_length <= reset_length + 4'd1;
+      end else begin
+        reset_length <= 4'd0;
+      end
+    end
+  end
+
+  assign reset_seen = reset_length == 4'd8;
+
   // check the credit counts
   for (genvar bank = 0; bank < 4; bank++) begin : g_credit_check
     logic signed [CREDIT_WIDTH+1:0] balance;
@@ -152,10 +171,10 @@ module dlc_xbar
                    - (CREDIT_WIDTH+2)'(debit[bank]);
 
     credit_never_negative: assert property (
-      @(posedge clk) disable iff (rst !== 1'b0) balance >= 0
+      @(posedge clk) disable iff (!reset_seen || rst !== 1'b0) balance >= 0
     );
     credit_never_above_pool: assert property (
-      @(posedge clk) disable iff (rst !== 1'b0) balance <= (CREDIT_WIDTH+2)'(BANK_CREDITS)
+      @(posedge clk) disable iff (!reset_seen || rst !== 1'b0) balance <= (CREDIT_WIDTH+2)'(BANK_CREDITS)
     );
   end
 
