@@ -175,10 +175,12 @@ cycle, high only when both of these hold:
 * every bank holds at least eight uncommitted credits, counted after the
   debits made at this edge.
 
-Each bank has 48 credits, one for each record that its input FIFO (16) and
-combining buffer (32) can hold. A record takes a credit from its bank at the
+Each bank has 44 credits, one for each record that its input FIFO (16) and
+combining buffer (28) can hold. A record takes a credit from its bank at the
 edge after its acceptance, when it is tagged and steered, and gives it back
-when it leaves the bank's storage, as a dropped repeat or by issue to the table.
+when it leaves the bank's storage: at once for a dropped repeat, or when the
+combining buffer's head passes its slot after issue to the table, at most two
+slots per cycle.
 Without contention a credit is held for about eight cycles. The records
 accepted at the edge that sets ``ing_ready`` and at the following edge are not
 yet debited. They are at most eight to one bank, and the threshold of eight

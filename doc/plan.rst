@@ -65,7 +65,7 @@ Each record carries a page frame, a source and a sequence number. The top
 compares the sequence with the source's cut to choose the record's round,
 steers the record through a 4x4 crossbar to one of four banks chosen by a fold
 of the frame, and tracks a watermark for each of 16 sources. Each bank hashes
-the frame to a set, drops repeats in a 32-entry combining buffer, and records
+the frame to a set, drops repeats in a 28-entry combining buffer, and records
 the page in a four-way set-associative table with one bit per round slot. When
 a set is full, the page's 2 MB region is marked instead in a region bitmap at
 the top. A round completes when every source has passed its cut and nothing of
@@ -129,7 +129,7 @@ Units
      - invertible mix giving set index and tag
    * - bank
      - ``dlc_combine_buf``
-     - 32-entry combining buffer that compares four lanes per cycle with every
+     - 28-entry combining buffer that compares four lanes per cycle with every
        entry and with each other, drops repeats and issues the oldest even-set
        and the oldest odd-set entry each cycle
    * - bank
@@ -149,9 +149,11 @@ Units
      - wrappers for the two SRAMs, the clock gate and the two-stage
        synchronizer
 
-The combining-buffer depth is the design's sizing parameter. It is planned at
-32 entries and may be set from 16 to 48 once synthesis reports area. The
-ingest rate does not depend on it.
+The combining-buffer depth is the design's sizing parameter. It was planned at
+32 entries and may be set from 16 to 48 once synthesis reports area. The first
+synthesis of the bank gave 25,681 cells at a depth of 32 and 23,993 at 28, so
+the depth is 28, nearest the planned 24,000 cells (depths are multiples of
+four). The ingest rate does not depend on it.
 
 
 Inside a bank
@@ -274,7 +276,8 @@ side beside the bank. All pins stand on the bank's spine-facing edge.
      - the bank's eight chains
 
 A bank sends a drain word only with a drain credit (8 at reset) and a spill
-only with a spill credit (4 at reset). That makes 274 pins. On 86 um of pin edge
+only with a spill credit (6 at reset, since a spill credit takes six
+cycles from the bank's send to its reuse). That makes 274 pins. On 86 um of pin edge
 over two layers (M4 and M6) they need a pitch of about 0.63 um, about 13 M4 or
 10 M6 tracks per pin.
 
@@ -340,9 +343,9 @@ debits, fall below eight. The pool covers the credit loop as follows.
    * - Needed with the combining buffer empty, 8 + 8
      - 16, the input FIFO
    * - Records waiting in the combining buffer
-     - 32
-   * - Pool per bank, 16 + 32
-     - 48
+     - 28
+   * - Pool per bank, 16 + 28
+     - 44
 
 At balanced load the buffer can fill completely before ready falls. With a
 depth of 16 or 48 the pool is 32 or 64 and the same reasoning holds. An
@@ -652,8 +655,12 @@ planned.
      - 1,060 ps
      -
 
-A negative minimum delay is taken up inside the bank. With the hold
-uncertainty, the bank's shortest input path must take at least 30 ps, and its
+The constraints give the outside more than it needs: 600 ps of each setup
+budget, with -25 ps and -60 ps for hold. The bank then closes its short
+registered port paths in 610 ps, and the top keeps 350 ps (input) and 450 ps
+(output) over the derived need for the longest route in any of the four
+placements. A negative minimum delay is taken up inside the bank. With the hold
+uncertainty, the bank's shortest input path must take at least 35 ps, and its
 shortest output path at least 70 ps, clock-to-output included. The setup budgets leave most of the period on both sides, because
 the paths are short and the four placed contexts differ.
 

@@ -2,7 +2,7 @@
 package dlc_pkg;
 
   // combining buffer and bank storage
-  localparam int COMBINE_DEPTH = 32;
+  localparam int COMBINE_DEPTH = 28;
   localparam int INPUT_FIFO_DEPTH = 16;
   localparam int BANK_CREDITS = INPUT_FIFO_DEPTH + COMBINE_DEPTH;
 
