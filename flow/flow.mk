@@ -37,7 +37,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$
   FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_BLOCKS=build PLATFORM_DIR=$(PLATFORM_DIR) SDC_TEST_INPUTS_FREE=1
 
 .PHONY: floorplan-bank place-bank cts-bank global-route-bank route-bank final-bank abstract-bank floorplan-top \
-  place-top layout pictures check-floorplan check-constraints
+  place-top cts-top global-route-top route-top final-top clock-levels-top layout pictures check-floorplan check-constraints
 floorplan-bank: build/dlc_bank/2_floorplan.odb
 place-bank: build/dlc_bank/3_place.odb
 cts-bank: build/dlc_bank/4_cts.odb build/dlc_bank/cts.png
@@ -47,6 +47,10 @@ final-bank: build/dlc_bank/final.odb build/dlc_bank/final.gds build/dlc_bank/fin
 abstract-bank: $(BANK_VIEWS)
 floorplan-top: build/dlc_top/2_floorplan.odb
 place-top: build/dlc_top/3_place.odb
+cts-top: build/dlc_top/4_cts.odb build/dlc_top/cts.png
+global-route-top: build/dlc_top/5_1_grt.odb
+route-top: build/dlc_top/5_route.odb build/dlc_top/route.png
+final-top: build/dlc_top/final.odb build/dlc_top/final.gds build/dlc_top/final.png
 layout: place-bank place-top
 pictures: $(foreach level,dlc_bank dlc_top,build/$(level)/floorplan.png build/$(level)/place.png)
 
@@ -122,6 +126,9 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_ALLOW_EMPTY = fake.*
 GDS_BLOCKS_dlc_top = build/dlc_bank/final.gds
 
+# merge the top again whenever the bank's layout changes
+build/dlc_top/final.gds: $(GDS_BLOCKS_dlc_top)
+
 build/%/final.gds: build/%/final.def flow/lib/merge_gds.py
 	@echo "layout: GDS of $*"
 	$(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=build/$*/final.def \
@@ -129,6 +136,19 @@ build/%/final.gds: build/%/final.def flow/lib/merge_gds.py
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$* -rd gds_file=$@ \
 	  -r flow/lib/merge_gds.py 2>&1 | tee build/$*/final_gds.log
 	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+# ---- Clock insertion and skew over both levels, one session a corner
+
+# The banks are timed from their own routed netlists and wires here, so that
+# every register and SRAM clock pin of both levels counts, in functional mode.
+build/dlc_top/final_levels_clock_%.rpt: build/dlc_top/final.odb build/dlc_bank/final.v build/dlc_bank/final.spef \
+  flow/lib/clock_levels.tcl flow/dlc_top/setup.tcl $(FLOW_SDC_dlc_top)
+	@echo "layout: clock over both levels at the $* corner"
+	$(call flow_env,dlc_top) FLOW_CORNERS=$* SDC_TEST_INPUTS_FREE=0 \
+	  $(PNR) flow/lib/clock_levels.tcl 2>&1 | tee build/dlc_top/levels_clock_$*.log
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+clock-levels-top: build/dlc_top/final_levels_clock_slow.rpt build/dlc_top/final_levels_clock_fast.rpt
 
 # ---- Bank views for the top, one session a corner
 
@@ -188,9 +208,10 @@ check-floorplan: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb
 
 # Fail on an unconstrained endpoint, a port without a delay or a loop, as the
 # placement's check lists them, and on a constraint that matched nothing.
-check-constraints: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb
+CONSTRAINT_LEVELS ?= dlc_bank dlc_top
+check-constraints: $(foreach level,$(CONSTRAINT_LEVELS),build/$(level)/3_place.odb)
 	@status=0; \
-	for level in dlc_bank dlc_top; do \
+	for level in $(CONSTRAINT_LEVELS); do \
 	  report=build/$$level/3_place_constraints.rpt; \
 	  if [ ! -f $$report ]; then echo "constraints: $$level: no $$report"; status=1; continue; fi; \
 	  gaps=$$(grep -c '^Warning' $$report || true); \

@@ -1,0 +1,95 @@
+# LenaDelta-DLC build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+# Rewrite a stamp only when the content of its inputs or its command line
+# changes, so that a stage is redone for new content and never for a new date.
+# $(1) is the list of input files, $(2) the words of the command.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed inputs: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+include scripts/checks.mk
+
+# the flow's last bank netlist, which flow/flow.mk may name
+BANK_FLOW_NETLIST ?= build/dlc_bank/final.v
+
+.PHONY: help synth-bank synth-top equiv-bank equiv-bank-synth equiv-top-synth counts ci ci-function ci-flow ci-early
+
+help:
+	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff"
+
+# ---- Synthesis
+
+synth-bank: build/dlc_bank/synth.v
+
+synth-top: build/dlc_top/synth.v
+
+# ---- Equivalence
+
+# the flow's last bank netlist, scan inserted, against the RTL
+equiv-bank: build/equiv/bank/result
+
+# the synthesized bank against the RTL
+equiv-bank-synth: build/equiv/bank_synth/result
+
+# the synthesized top against the RTL, the banks as black boxes
+equiv-top-synth: build/equiv/top_synth/result
+
+# ---- Cell counts
+
+# Compare each level's synthesized cell count with the plan's estimate, and
+# fail where a count is missing or over it.
+BANK_PLANNED_CELLS = 24000
+TOP_PLANNED_CELLS = 16000
+
+counts: build/dlc_bank/synth.v build/dlc_top/synth.v
+	@status=0; \
+	printf '%-10s %8s %8s %7s %7s %6s\n' level cells planned ratio flops slvt%; \
+	for entry in dlc_bank:$(BANK_PLANNED_CELLS) dlc_top:$(TOP_PLANNED_CELLS); do \
+	  level=$${entry%%:*}; planned=$${entry##*:}; file=build/$$level/synth_counts.txt; \
+	  if [ ! -s $$file ]; then echo "$$level: no cell count in $$file"; status=1; continue; fi; \
+	  cells=$$(awk '$$1 == "cells" {print $$2}' $$file); \
+	  flops=$$(awk '$$1 == "flops" {print $$2}' $$file); \
+	  slvt=$$(awk '$$1 == "slvt_percent" {print $$2}' $$file); \
+	  if [ -z "$$cells" ]; then echo "$$level: unreadable $$file"; status=1; continue; fi; \
+	  ratio=$$(awk -v c=$$cells -v p=$$planned 'BEGIN {printf "%.2f", c / p}'); \
+	  printf '%-10s %8s %8s %7s %7s %6s\n' $$level $$cells $$planned $$ratio $$flops $$slvt; \
+	  if [ $$cells -gt $$planned ]; then echo "$$level: $$cells cells, over the planned $$planned"; status=1; fi; \
+	done; \
+	exit $$status
+
+# ---- Continuous integration
+
+# The test command of the README. Sign-off groups that need only the sources,
+# the bank through global placement with its constraint and floorplan checks,
+# equivalence of that netlist with the RTL, and the early sign-off of each
+# level. Every step stops the run when it fails.
+CI_OUT = build/ci
+
+ci: ci-function ci-flow ci-early
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run signoff/dlc_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/dlc_bank_function
+	signoff run signoff/dlc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/dlc_top_function
+
+ci-flow: build/dlc_bank/3_place.odb
+	$(MAKE) check-constraints CONSTRAINT_LEVELS=dlc_bank
+	python3 scripts/check_floorplan.py dlc_bank
+	$(MAKE) equiv-bank BANK_FLOW_NETLIST=build/dlc_bank/3_place.v
+
+ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
+	signoff run signoff/dlc_bank.toml --early build/dlc_bank/3_place.def --out $(CI_OUT)/dlc_bank_early
+	signoff run signoff/dlc_top.toml --early build/dlc_top/synth.v --out $(CI_OUT)/dlc_top_early

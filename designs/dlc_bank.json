@@ -1,0 +1,89 @@
+{
+  "top": "dlc_bank",
+  "files": [
+    "rtl/common/dlc_pkg.sv",
+    "rtl/common/dlc_sync.sv",
+    "rtl/common/dlc_clock_gate.sv",
+    "rtl/common/dlc_ram_regfile.sv",
+    "rtl/bank/dlc_bank.sv",
+    "rtl/bank/dlc_bank_in.sv",
+    "rtl/bank/dlc_combine_buf.sv",
+    "rtl/bank/dlc_drain.sv",
+    "rtl/bank/dlc_set_hash.sv",
+    "rtl/bank/dlc_set_table.sv",
+    "rtl/bank/dlc_sort4.sv",
+    "rtl/bank/dlc_table_pipe.sv",
+    "rtl/bank/dlc_unhash.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dlc_tb",
+    "files": [
+      "rtl/common/dlc_ram_sp.sv",
+      "rtl/top/dlc_bitmap.sv",
+      "rtl/top/dlc_ingest.sv",
+      "rtl/top/dlc_list_out.sv",
+      "rtl/top/dlc_merge.sv",
+      "rtl/top/dlc_reg_port.sv",
+      "rtl/top/dlc_regs.sv",
+      "rtl/top/dlc_round_tag.sv",
+      "rtl/top/dlc_staging.sv",
+      "rtl/top/dlc_top.sv",
+      "rtl/top/dlc_watermark.sv",
+      "rtl/top/dlc_xbar.sv",
+      "tb/dlc_tb_pkg.sv",
+      "tb/dlc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank_sw",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=spill",
+      "+test=rounds",
+      "+test=credits",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=drain",
+      "+test=regs",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dlc_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dlc_bank/setup.tcl",
+    "sdc": [
+      "sdc/dlc_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
