@@ -75,7 +75,8 @@
       "+test=drain",
       "+test=regs",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dlc_model.py",

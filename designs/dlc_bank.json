@@ -31,6 +31,7 @@
   "bench": {
     "top": "dlc_tb",
     "files": [
+      "macros/fakeram_256x64.v",
       "rtl/common/dlc_ram_sp.sv",
       "rtl/top/dlc_bitmap.sv",
       "rtl/top/dlc_ingest.sv",
@@ -64,7 +65,8 @@
       "+test=drain",
       "+test=regs",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dlc_model.py",

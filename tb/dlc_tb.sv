@@ -1758,7 +1758,8 @@ module dlc_tb;
         for (int lane = 0; lane < 4; lane++) begin
           records[lane] = 64'h0;
         end
-        while (index < 8192 && case_operations[index][127:124] == 4'd0 && longint'(case_operations[index][95:64]) == group_cycle) begin
+        while (index < 8192 && case_operations[index][127:124] == 4'd0 &&
+               longint'(case_operations[index][95:64]) == group_cycle) begin
           records[case_operations[index][121:120]] = case_operations[index][63:0];
           valid[case_operations[index][121:120]] = 1'b1;
           index = index + 1;
