@@ -94,6 +94,10 @@ constrain_pin_groups right [expr {$channel_bottom + 1}] [expr {$channel_top - 1}
 constrain_pin_groups bottom $spine_left $spine_right $south_pin_groups
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 2 -min_distance_in_tracks
 
+# Swap the flops for their scan twins before any fence is drawn. A swapped flop
+# is a new instance, so it would drop out of a fence made before the swap.
+swap_scan_flops
+
 # fence the list port registers in the east channel, beside their pins
 set list_registers [port_registers list_*]
 set list_height [expr {$bank_channel - 2 * $macro_row_halo}]
@@ -102,6 +106,14 @@ set list_right [snap_up [expr {$die_width - $core_margin - 0.54}] 0.054]
 set list_bottom [snap_up [expr {$channel_bottom + $macro_row_halo}] 0.27]
 create_fence list_port $list_registers \
   [list [snap_up [expr {$list_right - $list_width}] 0.054] $list_bottom $list_right [expr {$list_bottom + floor($list_height / 0.27) * 0.27}]]
+
+# buffer each reset pin ahead of its synchronizers, and keep the buffer through repair
+foreach pin $reset_pins {
+  set buffer [insert_buffer -buffer_cell $reset_pin_buffer -net [get_nets $pin] \
+    -buffer_name reset_pin_buffer_$pin -net_name reset_pin_net_$pin]
+  set_dont_touch $buffer
+  puts "pins: $pin buffered by [get_full_name $buffer]"
+}
 
 # fence the register port and its synchronizers at the south end, above their pins
 set port_cells {}

@@ -44,7 +44,7 @@ set list_region_width 10.8
 set list_region_utilization 0.40
 
 # register port and its synchronizers at the south end, above their pins
-set register_port_cells {u_reg_port.* *_sync.* *_to_core.* *_to_reg.*}
+set register_port_cells {u_reg_port.* *_sync.* *_to_core.* *_to_reg.* reset_pin_buffer_*}
 set register_port_utilization 0.40
 set register_port_aspect 0.5
 
@@ -67,6 +67,11 @@ set south_pin_groups {
 }
 set clock_pin_offset 3.0
 
+# Each reset pin feeds the synchronizers of both clocks, so it gets a buffer of
+# its own behind the pin.
+set reset_pins {rst_n reg_rst_n}
+set reset_pin_buffer BUFx2_ASAP7_75t_R
+
 # power grid
 set grid_rail_width 0.018
 set grid_m5_width 0.12
@@ -75,10 +80,14 @@ set grid_m6_width 0.288
 set grid_m6_pitch 5.4
 set grid_m7_width 0.544
 set grid_m7_pitch 10.8
+
+# Space the M9 straps at half the 40 um bump pitch and the M8 straps at half of
+# that, because the top has only 2% of the drop and its mesh carries every
+# bank's current.
 set grid_m8_width 1.6
-set grid_m8_pitch 20.0
+set grid_m8_pitch 10.0
 set grid_m9_width 1.6
-set grid_m9_pitch 40.0
+set grid_m9_pitch 20.0
 
 # scan, chains by clock, after the banks' 32
 set scan_chains {clk 7 reg_clk 1}

@@ -40,6 +40,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Where the level asks for it, put a buffer in front of each output port whose
+# net also feeds other cells, as the last flop of a scan chain can, so that the
+# port gets a driver of its own. Sign-off counts even an inverter there.
+set output_candidates {}
+if {[info exists buffer_shared_outputs] && $buffer_shared_outputs} {
+  set output_candidates [$block getBTerms]
+}
+foreach bterm $output_candidates {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set shared 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set shared 1
+    }
+  }
+  if {$shared} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+    set_dont_touch $buffer
+    puts "ports: [$bterm getName] driven by [get_full_name $buffer]"
+    incr port_buffers
+  }
+}
+
 # Drive each SRAM's clock pins from a buffer of their own in front of them,
 # so that the tree builder balances that buffer with the registers instead of
 # giving the SRAMs a macro tree of their own, far from the registers' arrival.
@@ -59,8 +86,14 @@ foreach macro $macro_masters {
   }
 }
 
-# build the tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
+# Build the tree. A level that names clock_max_skew bounds the skew that the
+# tree builder may otherwise spend on timing, up to a tenth of the period.
+set tree_options {}
+if {[info exists clock_max_skew]} {
+  lappend tree_options -max_skew $clock_max_skew
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
+  {*}$tree_options
 
 # legalize the tree's cells
 detailed_placement
