@@ -1917,6 +1917,9 @@ module dlc_tb;
     // burst five pages into one set in each slot
     for (int slot = 0; slot < 2; slot++) begin
       check_five_page_burst();
+      for (int bank = 0; bank < 4; bank++) begin
+        check_waiting_repeats(2'(bank), model_newest[0][0]);
+      end
       close_round(20000);
     end
     check_counters("end of basic");
@@ -1942,6 +1945,121 @@ module dlc_tb;
     used[frame[23:9]] = 1'b1;
     return frame;
   endfunction
+
+  // find a set of a bank and parity that holds no page of the open rounds and that the
+  // step has not taken yet
+  function automatic logic [7:0] free_set(input logic [1:0] bank, input logic parity, inout bit taken [bit [7:0]]);
+    logic [7:0] set;
+    for (int index = 0; index < 128; index++) begin
+      set = {index[6:0], parity};
+      if (!taken.exists(set) && set_load(model_newest[0], bank, set) == 0) begin
+        taken[set] = 1'b1;
+        return set;
+      end
+    end
+    fail($sformatf("bank %0d has no free set of parity %0d left", bank, parity));
+    return {7'd0, parity};
+  endfunction
+
+  // make a page of a set from a random tag with bit 11 clear
+  function automatic logic [39:0] page_with_tag_bit_clear(input logic [1:0] bank, input logic [7:0] set);
+    logic [63:0] value;
+    value = random64();
+    return frame_from(bank, set, value[29:0] & ~30'h800);
+  endfunction
+
+  // Feed one table pipeline of a bank with one page per cycle behind a backlog of four,
+  // and follow each page in the next cycle with its twin and with the page whose tag
+  // differs in bit 11. A pipeline takes at most one record per cycle, so the backlog never
+  // clears and every twin finds its page waiting in the combining buffer. Each twin must
+  // be dropped, so CNT_REPEATS rises by exactly their number, and each near page must be
+  // kept. A filler page every 14 pairs moves the waiting pages onto the other half of the
+  // buffer entries, and the twin and near lanes turn every 28 pairs, so every entry meets
+  // both on every lane. The step ends with a twin on all four lanes.
+  task automatic check_waiting_repeats(input logic [1:0] bank, input logic parity);
+    bit taken [bit [7:0]];
+    logic [7:0] set;
+    logic [7:0] filler_set;
+    logic [39:0] page;
+    logic [39:0] near_page;
+    logic [63:0] records [0:3];
+    logic [31:0] repeats_before;
+    logic [31:0] repeats_after;
+    int filler_count;
+    int pair_count;
+    int twins;
+    int bundles;
+    wait_no_older(20000);
+    wait_traffic_idle(20, 2000);
+    reg_read32(ADDR_CNT_REPEATS, repeats_before);
+    note($sformatf("twins and near pages of waiting pages, bank %0d, sets of parity %0d, round %0d", bank, parity,
+                   model_newest[0]));
+
+    // queue four filler pages as the backlog
+    filler_set = free_set(bank, parity, taken);
+    for (int lane = 0; lane < 4; lane++) begin
+      records[lane] = take_page(lane, frame_from(bank, filler_set, 30'(random64())));
+    end
+    push_bundle(4'b1111, records[0], records[1], records[2], records[3], 201);
+    filler_count = 4;
+    pair_count = 0;
+    twins = 0;
+    bundles = 1;
+
+    // send the pairs, two to a set
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (filler_count % 4 == 0) begin
+          filler_set = free_set(bank, parity, taken);
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          records[lane] = 64'h0;
+        end
+        records[turn] = take_page(turn, frame_from(bank, filler_set, 30'(random64())));
+        push_bundle(4'b0001 << turn, records[0], records[1], records[2], records[3], 0);
+        filler_count = filler_count + 1;
+        bundles = bundles + 1;
+        for (int pair = 0; pair < 14; pair++) begin
+          if (pair_count % 2 == 0) begin
+            set = free_set(bank, parity, taken);
+          end
+          page = page_with_tag_bit_clear(bank, set);
+          near_page = frame_from(bank, set, tag_of(page) | 30'h800);
+          for (int lane = 0; lane < 4; lane++) begin
+            records[lane] = 64'h0;
+          end
+          records[pair % 4] = take_page(pair % 4, page);
+          push_bundle(4'b0001 << (pair % 4), records[0], records[1], records[2], records[3], 0);
+          records[pair % 4] = 64'h0;
+          records[turn] = take_page(turn, near_page);
+          records[(turn + 1) % 4] = take_page((turn + 1) % 4, page);
+          push_bundle((4'b0001 << turn) | (4'b0001 << ((turn + 1) % 4)), records[0], records[1], records[2], records[3], 0);
+          pair_count = pair_count + 1;
+          twins = twins + 1;
+          bundles = bundles + 2;
+        end
+      end
+    end
+
+    // end with a twin on every lane
+    page = page_with_tag_bit_clear(bank, free_set(bank, parity, taken));
+    push_bundle(4'b0001, take_page(0, page), 64'h0, 64'h0, 64'h0, 0);
+    push_bundle(4'b1111, take_page(0, page), take_page(1, page), take_page(2, page), take_page(3, page), 202);
+    twins = twins + 4;
+    bundles = bundles + 2;
+    wait_traffic_idle(40, 4000);
+
+    // require an unbroken stream and the exact repeat count
+    if (accept_cycle_of[202] - accept_cycle_of[201] != longint'(bundles - 1)) begin
+      fail($sformatf("bank %0d: %0d bundles took %0d cycles, so the backlog did not hold", bank, bundles,
+                     accept_cycle_of[202] - accept_cycle_of[201] + 1));
+    end
+    reg_read32(ADDR_CNT_REPEATS, repeats_after);
+    if (repeats_after - repeats_before != 32'(twins)) begin
+      fail($sformatf("bank %0d: CNT_REPEATS rose by %0d for %0d twins of waiting pages", bank, repeats_after - repeats_before,
+                     twins));
+    end
+  endtask
 
   // Five pages to one empty set, four in one cycle and the fifth in the next. The
   // table decides them back to back in lane order, so the first four take the ways
@@ -2246,6 +2364,58 @@ module dlc_tb;
     check_counters("end of rounds");
   endtask
 
+  // Send five pages to each of many empty even sets of one bank, one to four records a
+  // cycle on random lanes. That is more than the even pipeline takes, so the input FIFO and
+  // the combining buffer fill and wrap round. Every queue keeps the order of acceptance,
+  // so in each set the first four pages must take the ways and the fifth must spill.
+  task automatic check_five_per_set(input logic [1:0] bank, input int set_count);
+    bit taken [bit [7:0]];
+    bit used [bit [14:0]];
+    logic [39:0] frames [$];
+    logic [39:0] frame;
+    logic [63:0] records [0:3];
+    logic [15:0] round_number;
+    logic [7:0] set;
+    logic [3:0] valid;
+    int index;
+    wait_no_older(20000);
+    round_number = model_newest[0];
+    note($sformatf("five pages to each of %0d even sets of bank %0d on random lanes, round %0d", set_count, bank,
+                   round_number));
+
+    // make the pages, each in a region of its own
+    for (int group = 0; group < set_count; group++) begin
+      set = free_set(bank, 1'b0, taken);
+      for (int page = 0; page < 5; page++) begin
+        frame = page_in_new_region(bank, set, used);
+        frames.push_back(frame);
+        if (page < 4) begin
+          required_run_page[{round_number, frame}] = 1'b1;
+        end else begin
+          forbidden_run_page[{round_number, frame}] = 1'b1;
+          required_region[{round_number, frame[23:9]}] = 1'b1;
+        end
+      end
+    end
+
+    // offer them in order on random lanes
+    index = 0;
+    while (index < frames.size()) begin
+      valid = 4'(1 + random_below(15));
+      for (int lane = 0; lane < 4; lane++) begin
+        records[lane] = 64'h0;
+        if (valid[lane] && index < frames.size()) begin
+          records[lane] = take_page(lane, frames[index]);
+          index = index + 1;
+        end else begin
+          valid[lane] = 1'b0;
+        end
+      end
+      push_bundle(valid, records[0], records[1], records[2], records[3], 0);
+    end
+    wait_traffic_idle(20, 20000);
+  endtask
+
   // overload banks and stall the list port
   task automatic run_credits();
     longint low_before;
@@ -2255,6 +2425,7 @@ module dlc_tb;
     logic [63:0] records [0:3];
     watchdog_ns = 60000.0;
     start_run();
+    check_five_per_set(2'd0, 100);
 
     // send bursts of four records to one bank
     note("bursts of four records per cycle to one bank");
