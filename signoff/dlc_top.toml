@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/dlc_top.limits.toml"
+include = ["signoff/dlc_top.limits.toml", "signoff/dlc_top_power.toml"]
 design = "design.json"
 
 [files]
