@@ -425,6 +425,7 @@ def check_chains(level, design, settings):
 
     expected = CHAINS[level]
     sync_pattern = settings["sync_first_stage_pattern"]
+    test_mode_net = design["pins"].get("test_mode", {}).get("net")
     seen = set()
     counts = {}
     port = FIRST_PORT[level]
@@ -447,7 +448,9 @@ def check_chains(level, design, settings):
                         continue
                     if pin == "SI" and inst in flops:
                         nexts.append(inst)
-                    elif pin == "A" and components[inst][0].startswith(("BUF", "HB")):
+                    elif pin == "A" and (components[inst][0].startswith(("BUF", "HB"))
+                                         or (components[inst][0].startswith("AND2")
+                                             and pin_net.get((inst, "B")) == test_mode_net)):
                         output = pin_net.get((inst, "Y"))
                         if output and output not in reached:
                             reached.add(output)

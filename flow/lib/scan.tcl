@@ -81,6 +81,7 @@ proc scan_port_net {port} {
 proc stitch_scan_chains {chains first_port pin_edge sync_pattern} {
   set block [ord::get_db_block]
   set enable [scan_port_net scan_en]
+  set test_mode [scan_port_net test_mode]
   set port $first_port
 
   foreach {clock count} $chains {
@@ -155,10 +156,21 @@ proc stitch_scan_chains {chains first_port pin_edge sync_pattern} {
           $output connect $previous
         }
       }
+      # Gate scan_out with test_mode beside the last flop. The chain's last flop has no
+      # reset, so an ungated scan_out would stay unknown in functional mode after reset.
       set out_term [$block findBTerm "scan_out\[$port\]"]
       set tied [$out_term getNet]
       $out_term disconnect
-      $out_term connect $previous
+      set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+      set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+      set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $test_mode
+      [$gate findITerm Y] connect $gated
+      set location [[lindex $order end] getLocation]
+      $gate setLocation [lindex $location 0] [lindex $location 1]
+      $gate setPlacementStatus PLACED
+      $out_term connect $gated
 
       # drop the tie cell that held scan_out low in the netlist
       if {[llength [$tied getBTerms]] == 0} {
