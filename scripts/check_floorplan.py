@@ -425,7 +425,6 @@ def check_chains(level, design, settings):
 
     expected = CHAINS[level]
     sync_pattern = settings["sync_first_stage_pattern"]
-    test_mode_net = design["pins"].get("test_mode", {}).get("net")
     seen = set()
     counts = {}
     port = FIRST_PORT[level]
@@ -450,7 +449,7 @@ def check_chains(level, design, settings):
                         nexts.append(inst)
                     elif pin == "A" and (components[inst][0].startswith(("BUF", "HB"))
                                          or (components[inst][0].startswith("AND2")
-                                             and pin_net.get((inst, "B")) == test_mode_net)):
+                                             and inst.startswith("scan_out_gate_"))):
                         output = pin_net.get((inst, "Y"))
                         if output and output not in reached:
                             reached.add(output)

@@ -170,7 +170,15 @@ proc stitch_scan_chains {chains first_port pin_edge sync_pattern} {
       set location [[lindex $order end] getLocation]
       $gate setLocation [lindex $location 0] [lindex $location 1]
       $gate setPlacementStatus PLACED
-      $out_term connect $gated
+
+      # drive the port from a buffer, as every switching port needs
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$port"]
+      set driven [odb::dbNet_create $block "scan_out_driven_$port"]
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $driven
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      $out_term connect $driven
 
       # drop the tie cell that held scan_out low in the netlist
       if {[llength [$tied getBTerms]] == 0} {
