@@ -15,9 +15,10 @@ set max_routing_layer M6
 # floorplan outline
 set target_utilization 0.52
 
-# Size the core for the placed design, since timing-driven placement adds
-# about 4% to the scan netlist's cell area in buffers and larger cells.
-set placement_growth 0.04
+# Size the core between the placed and the routed design. Placement adds
+# about 4% to the scan netlist's cell area, and the clock tree and hold repair
+# about 5% more, so 7% leaves both within two points of the target.
+set placement_growth 0.07
 set core_aspect 0.93
 set core_margin 1.08
 set tap_distance 25

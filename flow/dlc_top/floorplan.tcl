@@ -80,7 +80,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name banks -macro -cells $block_masters -voltage_domains CORE
+define_pdn_grid -name banks -macro -cells $block_masters -halo 1.0 -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -macro -cells $macro_masters -halo 1.0 -voltage_domains CORE
 add_pdn_connect -grid srams -layers {M4 M5}
