@@ -423,6 +423,18 @@ def check_chains(level, design, settings):
     plain = [name for name, component in components.items() if re.match(r"DFF", component[0])]
     result("every flop a scan flop", not plain, f"{len(flops)} scan flops, {len(plain)} plain" + (f", first {plain[0]}" if plain else ""))
 
+    # find the nets that carry test_mode through buffers, for the scan output gates
+    test_nets = {design["pins"].get("test_mode", {}).get("net")}
+    queue = list(test_nets)
+    while queue:
+        current = queue.pop()
+        for inst, pin in loads.get(current, []):
+            if inst != "PIN" and pin == "A" and components[inst][0].startswith(("BUF", "HB")):
+                output = pin_net.get((inst, "Y"))
+                if output and output not in test_nets:
+                    test_nets.add(output)
+                    queue.append(output)
+
     expected = CHAINS[level]
     sync_pattern = settings["sync_first_stage_pattern"]
     seen = set()
@@ -447,9 +459,9 @@ def check_chains(level, design, settings):
                         continue
                     if pin == "SI" and inst in flops:
                         nexts.append(inst)
-                    elif pin == "A" and (components[inst][0].startswith(("BUF", "HB"))
-                                         or (components[inst][0].startswith("AND2")
-                                             and inst.startswith("scan_out_gate_"))):
+                    elif (pin == "A" and components[inst][0].startswith(("BUF", "HB"))) or (
+                            pin in ("A", "B") and components[inst][0].startswith("AND2")
+                            and pin_net.get((inst, "B" if pin == "A" else "A")) in test_nets):
                         output = pin_net.get((inst, "Y"))
                         if output and output not in reached:
                             reached.add(output)

@@ -59,6 +59,23 @@ def trace_chains(name, modules, count, inner=None):
     for position, bit in enumerate(port_bits(module, "scan_out")):
         outputs.setdefault(bit, []).append(f"scan_out[{position}]")
     scan_in = port_bits(module, "scan_in")
+
+    # find the nets that carry test_mode through buffers, for the scan output gates
+    test_nets = set(port_bits(module, "test_mode"))
+    queue = list(test_nets)
+    while queue:
+        current = queue.pop()
+        for instance, pin, _ in loads.get(current, []):
+            if re.match(r"(BUF|HB)", cells[instance]["type"]) and pin == "A":
+                output = cells[instance]["connections"]["Y"][0]
+                if output not in test_nets:
+                    test_nets.add(output)
+                    queue.append(output)
+
+    def gated_by_test_mode(instance, pin):
+        other = "B" if pin == "A" else "A"
+        return cells[instance]["connections"][other][0] in test_nets
+
     chains = []
     used = set()
     for index in range(count):
@@ -85,7 +102,8 @@ def trace_chains(name, modules, count, inner=None):
                         nexts.append(("flop", instance, 0, parity))
                     elif inner is not None and kind == BANK and pin == "scan_in":
                         nexts.append(("bank", instance, position, parity))
-                    elif re.match(r"(BUF|HB|INV)", kind) and pin == "A":
+                    elif (pin == "A" and re.match(r"(BUF|HB|INV)", kind)) or (
+                            pin in ("A", "B") and kind.startswith("AND2") and gated_by_test_mode(instance, pin)):
                         output = cells[instance]["connections"]["Y"][0]
                         if output not in reached:
                             reached[output] = parity ^ (1 if kind.startswith("INV") else 0)
