@@ -115,3 +115,24 @@ handoff: final-bank abstract-bank final-top
 	  build/dlc_bank/final.v build/dlc_bank/final*.spef sdc/dlc_bank.sdc $(HANDOFF)/dlc_bank/
 	cp build/dlc_top/final.gds build/dlc_top/final.v build/dlc_top/final*.spef sdc/dlc_top.sdc $(HANDOFF)/dlc_top/
 	@ls -l $(HANDOFF)/*
+
+# ---- Pictures for the run records
+
+# Draw small pictures of both levels' placed and final layouts into runs/img,
+# where the run records and the README show them. Below about 1,200 pixels
+# across, the top's picture leaves out its standard cells.
+RUN_PICTURE_WIDTH_dlc_bank = 500
+RUN_PICTURE_WIDTH_dlc_top = 1200
+.PHONY: run-pictures
+run-pictures: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb build/dlc_bank/final.def build/dlc_top/final.def
+	@mkdir -p runs/img
+	@for level in dlc_bank dlc_top; do \
+	  for stage in 3_place final; do \
+	    wires=$$([ $$stage = final ] && echo PICTURE_WIRES=1); \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,dlc_top)" \
+	      PICTURE_DEF=build/$$level/$$stage.def PICTURE_PNG=$(CURDIR)/runs/img/$${level}_$${stage#3_}.png \
+	      PICTURE_WIDTH=$$([ $$level = dlc_top ] && echo $(RUN_PICTURE_WIDTH_dlc_top) || echo $(RUN_PICTURE_WIDTH_dlc_bank)) $$wires QT_QPA_PLATFORM=offscreen \
+	      $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$$level/run_picture_$$stage.log 2>&1; \
+	    test -s runs/img/$${level}_$${stage#3_}.png || { echo "pictures: none for $$level $$stage"; exit 1; }; \
+	  done; \
+	done; ls -l runs/img
