@@ -1495,6 +1495,10 @@ module dlc_tb;
       test_mode = value[43];
       scan_in = {value[63:44], value[19:0]};
     end
+
+    // hold the test controls low through the reset, which is functional only then
+    scan_en = 1'b0;
+    test_mode = 1'b0;
     fork
       pulse_resets(1'b1, 1'b1, 80.0);
       begin
@@ -1503,8 +1507,6 @@ module dlc_tb;
       end
     join
     random_inputs = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
     model_after_core_reset();
     wait_ready(INIT_TIMEOUT);
