@@ -6,8 +6,9 @@ The plan was reviewed before any design work, by working concrete cases
 through it. Each row below is a fault that a case showed, with its severity,
 the fix made in the plan, and the bench run or flow run that is to cover it.
 Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
-Bench runs are named by their ``+test=`` value. None of these runs has been
-made yet.
+Bench runs are named by their ``+test=`` value. Every bench run named here
+passes in the sign-off command's bench check at both levels; ``runs/`` records
+the layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +163,5 @@ made yet.
      - Does not apply as stated. The list registers stand at the east pins,
        and the budget counts from the mean clock arrival at the registers,
        which leaves about 430 ps. See the Plan, section Top port budget.
-     - sign-off timing of the list ports after the clock tree
+     - sign-off timing of the list ports after the clock tree, where the
+       clock arrives at 377 to 401 ps over both levels (run R5)

@@ -79,7 +79,7 @@ and signed-off database. The same abstract serves all four instances.
 ========  ====================================================================
 View      Content and how it is made
 ========  ====================================================================
-LEF       Outline of 96.5 x 88.0 um, signal pins on M4 and M6 along the
+LEF       Outline of 105.25 x 98.28 um (run R6), signal pins on M4 and M6 along the
           spine-facing edge, supply pins on the M6 straps, and routing
           obstructions on M1 to M6. Written from the routed database.
 Liberty   One file per corner (SS, FF, typical), written from the routed
@@ -131,28 +131,30 @@ The hand-off holds both the frozen and the changed design, at both levels.
 View            Content
 ==============  ==============================================================
 GDS             ``dlc_bank`` alone, and ``dlc_top`` with the banks merged in
-LEF             ``dlc_bank`` and ``dlc_top``
-Liberty         ``dlc_bank`` and ``dlc_top``, one file per corner
+LEF             ``dlc_bank``
+Liberty         ``dlc_bank``, one file per corner (slow, typical, fast)
 Netlist         Verilog of both levels after routing, scan chains stitched
-SPEF            both levels, one file per corner
-SDC             both levels, one file per mode (``func`` and ``shift``)
+SPEF            both levels, one file each, since ASAP7 has one set of RC rules
+SDC             both levels, one file each serving both modes (``func``, ``shift``)
 Budgets         the bank port budget and the top port budget, as in the Plan
 Run records     the run table and the records of the runs that decided
                 something
 ==============  ==============================================================
 
 Every view is built by ``make`` from a clean checkout with the installed
-tools. The bank is built before the top, and the ECO after both.
+tools. The bank is built before the top. The hash ECO is not built yet.
 
-====================  =======================================================
-Target                Builds
-====================  =======================================================
-``make synth``        synthesized netlists of the bank and the top
-``make floorplan``    floorplans with macros, pins and power grid
-``make place``        placed databases, through global placement
-``make model``        the Murphi models, run outside continuous integration
-``make signoff``      every level from a clean checkout to GDS, the ECO
-                      included, with the sign-off command and the project's
-                      own checks
-``make views``        the hand-off views listed above
-====================  =======================================================
+=========================  ==================================================
+Target                     Builds
+=========================  ==================================================
+``make synth-bank``        synthesized netlist of the bank; ``synth-top`` of
+                           the top
+``make layout``            both levels through placement
+``make final-bank``        the bank to GDS; ``abstract-bank`` its LEF and
+                           Liberty views; ``final-top`` the top to GDS
+``make model``             the Murphi models, run outside continuous
+                           integration
+``make signoff``           both levels from a clean checkout to GDS, with the
+                           sign-off command and the project's own checks
+``make handoff``           the hand-off views above, in ``build/handoff``
+=========================  ==================================================

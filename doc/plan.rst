@@ -479,11 +479,13 @@ Data flows from north to south and then east. The ingest registers, round
 tag and watermarks sit at the north end of the spine, under the ingest pins.
 Each side of the spine has a band about 18 um wide beside the banks' pins,
 which holds the crossbar registers and the other top-side registers of the bank
-ports. The six SRAMs stand in two columns of three between the bands, with a
-10 um channel between the columns and every SRAM's pins facing that channel.
-The four bitmap SRAMs form the upper two rows, in the middle of the spine,
-where the spills of all four banks meet. The two staging SRAMs form the lowest
-row. No bank pin faces the back of an SRAM. The merge sits in the east band at
+ports. The four bitmap SRAMs stand in the middle of the spine, where the spills of all
+four banks meet, as two columns of two with their pins facing the spine's
+centre line. The two staging SRAMs stand side by side south of the bitmap
+block in the east half, with a buffer-only channel in front of the pins of the
+one nearer the east bank. The south banks' pins occupy the upper part of their
+spine edge, so they face the bitmap block's channel rather than the staging
+SRAMs. No bank pin faces the back of an SRAM. The merge sits in the east band at
 the height of the east channel, and the list port leaves through that channel,
 because no horizontal layer crosses a bank above M6. The list registers stand
 at the east end of the channel, at the list pins. The register port, its
@@ -728,3 +730,27 @@ round, record and drain messages, and one of the table pipeline cycle by cycle
 with the combining buffer, its forwarding and the drain. Their findings, what
 they leave out, and the decisions they forced will be recorded here, and each
 counterexample becomes a bench run.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 48d86e5, after the first full pass through
+sign-off at both levels. From then on an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names it. The
+hash change is made as an ECO on the frozen design, as the integration notes
+describe.
+
+As built
+========
+
+The frozen design was built to GDS at both levels (run R6 in ``runs/``). The
+bank outline is 105.25 x 98.28 um with a core of 9,909 um2, 4,131 um2 of cells
+and 1,124 um2 of SRAM, at 51.1% placed and 53.5% routed. The die is
+302.51 x 219.51 um, with channels of 10.97 um between the banks of a column.
+Both exceed the estimates above because the bank's cells after scan and
+repair take more area than the planned 0.13 um2 each. The clock reaches every
+flop and SRAM clock pin over both levels at 375 to 418 ps at SS with 24.7 ps of
+skew, so the top balances to the banks' internal arrival at about 400 ps
+rather than the planned 500 ps. The merge settled near the staging SRAMs that
+it writes, not at the east channel's height, since its logic is not fenced.

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps, setup at SS with
+5% OCV and 40 ps uncertainty, hold at FF with 10 ps. Area is cells and SRAMs
+(with the four bank outlines at the top). Overflow is global routing's, and
+DRC the router's own violations. A record of each run stands beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - R1
+     - dlc_bank
+     - placement
+     - +62.8
+     - 0
+     - -36.2 (ideal clock)
+     - 0 (trial)
+     - not run
+     - 3,918 cells
+     - ``r1_trial_placement.rst``
+   * - R1
+     - dlc_top
+     - placement
+     - +130.7
+     - 0
+     - -10.2 (ideal clock)
+     - 0 (trial)
+     - not run
+     - 52,176
+     - ``r1_trial_placement.rst``
+   * - R2
+     - dlc_bank
+     - GDS and views
+     - +47.5
+     - 0
+     - +15.3
+     - 0
+     - 627, then 0
+     - 5,531
+     - ``r2_bank_route.rst``
+   * - R3
+     - dlc_top
+     - bench
+     - workload 3,971 then 4,000 records per kcycle
+     -
+     -
+     -
+     -
+     -
+     - ``r3_workload.rst``
+   * - R4
+     - dlc_bank
+     - synthesis
+     - 25,681 cells at depth 32, 23,993 at 28
+     -
+     -
+     -
+     -
+     -
+     - ``r4_depth.rst``
+   * - R5
+     - dlc_top
+     - GDS
+     - +45.8
+     - 0
+     - +15.7
+     - 1/2/4, then 0
+     - 0
+     - 53,663
+     - ``r5_top_route.rst``
+R6_ROWS

@@ -1,0 +1,17 @@
+name,figure,value
+dlc_bank,bench_cycles,7568
+dlc_bank,bench_records_per_kcycle,4000
+dlc_bank,bench_window_end_ns,5713
+dlc_bank,bench_window_start_ns,833
+dlc_bank,cell_area_um2,4131.45
+dlc_bank,core_area_um2,9908.63
+dlc_bank,die_area_um2,10343.6
+dlc_bank,excepted_endpoints,0
+dlc_bank,exceptions,4
+dlc_bank,hold_slack_ns,0.015693
+dlc_bank,period_ns,1.25
+dlc_bank,power_mw,37.245
+dlc_bank,setup_slack_ns,0.203186
+dlc_bank,synth_cells,23989
+dlc_bank,timed_endpoints,17854
+dlc_bank,wire_length_um,236310
