@@ -74,8 +74,7 @@ module dlc_bitmap
   logic [1:0]                         first_bank;
   logic [1:0]                         second_bank;
   logic [1:0]                         bank_index;
-  logic [1:0]                         repeat_index;
-  logic [1:0]                         ahead_index;
+  logic [1:0]                         take_position [4];
   logic [14:0]                        first_region;
   logic [14:0]                        second_region;
   logic                               first_slot;
@@ -285,15 +284,17 @@ module dlc_bitmap
   end
 
   // Hold a head that repeats a new head ahead of it in this cycle's order. That head
-  // enters the filter when it is taken, so the repeat drops a cycle later.
+  // enters the filter when it is taken, so the repeat drops a cycle later. Each bit is
+  // written at a constant index, so that no reader of the RTL sees a loop through it.
   always_comb begin
-    for (int offset = 0; offset < 4; offset++) begin
-      repeat_index = take_rotate + 2'(offset);
-      head_repeat[repeat_index] = 1'b0;
-      for (int ahead = 0; ahead < offset; ahead++) begin
-        ahead_index = take_rotate + 2'(ahead);
-        if (head_new[ahead_index] && head_same[repeat_index][ahead_index]) begin
-          head_repeat[repeat_index] = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      take_position[bank] = 2'(bank) - take_rotate;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      head_repeat[bank] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (head_new[other] && head_same[bank][other] && (take_position[other] < take_position[bank])) begin
+          head_repeat[bank] = 1'b1;
         end
       end
     end
