@@ -739,7 +739,8 @@ The RTL is frozen at commit 48d86e5, after the first full pass through
 sign-off at both levels. From then on an RTL change needs a reason from a
 report, a review or a failing test, and its commit message names it. The
 hash change is made as an ECO on the frozen design, as the integration notes
-describe.
+describe. One change has followed, commit 5d511fc, whose message names the
+sign-off report line that called for it.
 
 As built
 ========
