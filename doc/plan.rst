@@ -751,7 +751,7 @@ and 1,124 um2 of SRAM, at 51.1% placed and 53.5% routed. The die is
 302.51 x 219.51 um, with channels of 10.97 um between the banks of a column.
 Both exceed the estimates above because the bank's cells after scan and
 repair take more area than the planned 0.13 um2 each. The clock reaches every
-flop and SRAM clock pin over both levels at 375 to 418 ps at SS with 24.7 ps of
-skew, so the top balances to the banks' internal arrival at about 400 ps
+flop and SRAM clock pin over both levels at up to 428 ps at SS with 33.1 ps
+of skew, so the top balances to the banks' internal arrival at about 400 ps
 rather than the planned 500 ps. The merge settled near the staging SRAMs that
 it writes, not at the east channel's height, since its logic is not fenced.
