@@ -79,4 +79,23 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 53,663
      - ``r5_top_route.rst``
-R6_ROWS
+   * - R6
+     - dlc_bank
+     - GDS, full sign-off
+     - +203
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 5,255
+     - ``r6_signoff.rst``
+   * - R6
+     - dlc_top
+     - GDS, full sign-off
+     - +36.6 (flat)
+     - 0
+     - +14.7 (flat)
+     - 0
+     - 0
+     - 52,822 with bank outlines
+     - ``r6_signoff.rst``

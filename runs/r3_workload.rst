@@ -29,14 +29,14 @@ Fix and result
 Every queue head is compared with its slot's filter each cycle, and each bank
 holds six spill credits, one for each cycle of the loop.
 
-======================================  ========  =======
-Figure                                  Before    After
-======================================  ========  =======
-records per kcycle                      3,971     4,000
-cycles with ing_ready low               27        0
-lowest bank credit count                7         29
-bank lookup holds per 100 cycles        about 200  0 to 7
-top cells                               33,866    35,016
-======================================  ========  =======
+================================  =========  ======
+Figure                            Before     After
+================================  =========  ======
+records per kcycle                3,971      4,000
+cycles with ing_ready low         27         0
+lowest bank credit count          7          29
+bank lookup holds per 100 cycles  about 200  0 to 7
+top cells                         33,866     35,016
+================================  =========  ======
 
 The fix costs about 1,700 cells at the top.

@@ -30,4 +30,37 @@ Bank sign-off (``signoff run signoff/dlc_bank.toml --record``)::
   setup_slack_ns=0.20319 hold_slack_ns=0.015693 power_mw=37.245 ir_drop_pct=0.818
   lines 99.5%, branches 99.0%, mutants 90% (control 95%), utilisation 53.5%
 
-TOP_SIGNOFF
+The bitmap's repeat-hold bits were then rewritten at constant indices (commit
+5d511fc), because the first full top run's rtl check found 1,021 u_bitmap
+registers differing from the RTL and loops through ``u_bitmap.head_repeat``
+only in the RTL; the top was rebuilt from it. The bench's first reset now
+holds the test controls low, since the power run on the final top netlist
+shifted instead of resetting while random test controls were applied.
+
+Top sign-off (``signoff run signoff/dlc_top.toml --record -j 4``), checks as
+they finished::
+
+  PASS  size, placement, structure, design, equiv, crossings, lvs, parasitics,
+        electrical, slack, corners, rtl, routing, grid, power, coverage, bench,
+        exceptions, constrained, clocks, sdc, macros
+  FAIL  gatesim      19 of 22 items passed
+        fail final/test=spill: fails from seed1: dlc_bank.sv:312: Assertion failed in dlc_tb.dut.u_u_bank_ne
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 3.3027 % (at most 2), 23.1 mV at u_bank_se (243.885, 53.829)
+        fail drop/VSS: 3.2031 % (at most 2), 22.4 mV at u_bank_se (243.885, 53.445)
+  (mutants, drc, levels and goals still running when this record was written)
+
+The gatesim failures fire at 24 ns, before the bench's first reset at about
+30 ns: the bank RTL's assertions arm after eight cycles of their own reset,
+and the power-up state of the final top netlist met that guard at seed 1. The
+synthesized netlist passes from every start. The top's drop is 3.3% against
+its 2.0% share; the worst point is in the southeast bank, fed through the top's
+M8 and M9 mesh from bumps 40 um apart. Both stand in ``signoff/pending``.
+
+Project checks on the same layouts (``make checks``): every chain of both
+levels shifts; no control output is unknown after reset in the RTL, the
+synthesized and the final netlists; flat timing +36.6 ps setup and +14.7 ps
+hold, with every bank crossing positive (worst +70.8 ps into ``u_bank_nw``);
+clock insertion up to 427.9 ps at SS with 33.1 ps of skew; bank utilization
+53.5% routed, channels 10.97 um, SLVT 5.6% over both levels.
+
