@@ -48,14 +48,18 @@ they finished::
   FAIL  ir           0 of 2 items passed
         fail drop/VDD: 3.3027 % (at most 2), 23.1 mV at u_bank_se (243.885, 53.829)
         fail drop/VSS: 3.2031 % (at most 2), 22.4 mV at u_bank_se (243.885, 53.445)
-  (mutants, drc, levels and goals still running when this record was written)
+  PASS  mutants, drc, goals
+  FAIL  levels       dlc_bank: build/signoff/dlc_bank/report.json says PASS, but changed since: rtl/top/dlc_bitmap.sv
+  SIGNOFF FAIL dlc_top (not signed off): 26 passed; failed: gatesim, ir, levels
 
 The gatesim failures fire at 24 ns, before the bench's first reset at about
 30 ns: the bank RTL's assertions arm after eight cycles of their own reset,
 and the power-up state of the final top netlist met that guard at seed 1. The
 synthesized netlist passes from every start. The top's drop is 3.3% against
 its 2.0% share; the worst point is in the southeast bank, fed through the top's
-M8 and M9 mesh from bumps 40 um apart. Both stand in ``signoff/pending``.
+M8 and M9 mesh from bumps 40 um apart. Both stand in ``signoff/pending``, and so does ``levels``: the bank's
+passing run predates the bitmap change, a file of the bank's bench, so the bank
+must be run again before the top.
 
 Project checks on the same layouts (``make checks``): every chain of both
 levels shifts; no control output is unknown after reset in the RTL, the

@@ -15,3 +15,20 @@ dlc_bank,setup_slack_ns,0.203186
 dlc_bank,synth_cells,23989
 dlc_bank,timed_endpoints,17854
 dlc_bank,wire_length_um,236310
+dlc_top,bench_cycles,7568
+dlc_top,bench_records_per_kcycle,4000
+dlc_top,bench_window_end_ns,5713
+dlc_top,bench_window_start_ns,833
+dlc_top,cell_area_um2,7027.2
+dlc_top,core_area_um2,65280.6
+dlc_top,die_area_um2,66403.5
+dlc_top,excepted_endpoints,252
+dlc_top,exceptions,12
+dlc_top,hold_slack_ns,0.01392
+dlc_top,max_delays_ns,1.25
+dlc_top,period_ns,1.25
+dlc_top,power_mw,192.358
+dlc_top,setup_slack_ns,0.05471
+dlc_top,synth_cells,36284
+dlc_top,timed_endpoints,32024
+dlc_top,wire_length_um,356677
