@@ -19,6 +19,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 include scripts/checks.mk
 
@@ -99,22 +100,13 @@ ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 # Rebuild both levels to GDS, run the sign-off command on the bank and then on
 # the top, which needs the bank's passing run, and run the project's checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff: final-bank abstract-bank final-top
 	@status=0; \
 	signoff run signoff/dlc_bank.toml || status=1; \
 	signoff run signoff/dlc_top.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
-
-# Collect the hand-off views of both levels in build/handoff.
-HANDOFF = build/handoff
-handoff: final-bank abstract-bank final-top
-	mkdir -p $(HANDOFF)/dlc_bank $(HANDOFF)/dlc_top
-	cp build/dlc_bank/final.gds build/dlc_bank/dlc_bank.lef build/dlc_bank/dlc_bank_*.lib \
-	  build/dlc_bank/final.v build/dlc_bank/final*.spef sdc/dlc_bank.sdc $(HANDOFF)/dlc_bank/
-	cp build/dlc_top/final.gds build/dlc_top/final.v build/dlc_top/final*.spef sdc/dlc_top.sdc $(HANDOFF)/dlc_top/
-	@ls -l $(HANDOFF)/*
 
 # ---- Pictures for the run records
 

@@ -1,0 +1,63 @@
+# Hand-off views
+
+# Each design, frozen and ECO'd, is handed off at both levels as GDS, LEF,
+# Liberty at each corner, the netlist, SPEF at each corner and one SDC a mode.
+# The SPEF comes from the kit's one set of extraction rules, so each corner's
+# copy holds the same wires, as sign-off reads them.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow fast typical
+HANDOFF_MODES = func shift
+HANDOFF_DESIGNS ?= frozen
+
+# results folder of a level in a design
+handoff_results_frozen = build/$(1)
+handoff_results_eco = build/$(1)_eco
+
+# the views of one level, $(1) the design and $(2) the level
+define handoff_level
+$(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(call handoff_results_$(1),$(2))/final.odb $(call handoff_results_$(1),$(2))/final.spef \
+  flow/lib/handoff_sdc.tcl $(FLOW_SDC_$(2))
+	@mkdir -p $$(@D)
+	@echo "handoff: $(1) $(2) constraints, mode $$*"
+	$$(call flow_env,$(2)) FLOW_RESULTS=$(call handoff_results_$(1),$(2)) \
+	  FLOW_DB=$(call handoff_results_$(1),$(2))/final.odb FLOW_SPEF=$(call handoff_results_$(1),$(2))/final.spef \
+	  FLOW_CORNERS=slow HANDOFF_MODE=$$* HANDOFF_SDC=$$@.raw \
+	  $$(PNR) flow/lib/handoff_sdc.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@{ echo "# $(2) constraints, mode $$*, $(1) design, written from the routed database"; \
+	  grep -v -e '^# generated-by' -e '^# libraries' $$@.raw; } > $$@
+	@rm -f $$@.raw
+	@if grep -qE '^[[:space:]]*source|env\(' $$@; then echo "handoff: $$@ reads another file"; exit 1; fi
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(call handoff_results_$(1),$(2))/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/%: $(call handoff_results_$(1),$(2))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+handoff-$(1)-$(2): $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2)_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib) \
+  $(HANDOFF)/$(1)/$(2)/$(2).lef $(HANDOFF)/$(1)/$(2)/final.gds $(HANDOFF)/$(1)/$(2)/final.v
+endef
+
+$(foreach design,frozen eco,$(foreach level,dlc_bank dlc_top,$(eval $(call handoff_level,$(design),$(level)))))
+
+# ---- Top views, one session a corner
+
+build/dlc_top/top_abstract_%.stamp: build/dlc_top/final.odb build/dlc_top/final.spef FORCE
+	$(call content_stamp,build/dlc_top/final.odb build/dlc_top/final.spef $(FLOW_SDC_dlc_top) $(FLOW_ABSTRACT_SCRIPTS) flow/dlc_top/setup.tcl $(BANK_VIEWS),$(PNR) $(PLATFORM_DIR) $*)
+
+build/dlc_top/dlc_top_%.lib: build/dlc_top/top_abstract_%.stamp
+	@echo "layout: top views at the $* corner"
+	$(call flow_env,dlc_top) FLOW_DB=build/dlc_top/final.odb FLOW_SPEF=build/dlc_top/final.spef \
+	  FLOW_CORNERS=$* SDC_DRIVING_CELLS=0 \
+	  $(PNR) flow/lib/abstract.tcl 2>&1 | tee build/dlc_top/abstract_$*.log
+
+build/dlc_top/dlc_top.lef: build/dlc_top/dlc_top_slow.lib
+
+.PRECIOUS: build/dlc_top/top_abstract_%.stamp build/dlc_top/dlc_top_%.lib
+
+.PHONY: handoff $(foreach design,frozen eco,handoff-$(design)-dlc_bank handoff-$(design)-dlc_top)
+handoff: $(foreach design,$(HANDOFF_DESIGNS),handoff-$(design)-dlc_bank handoff-$(design)-dlc_top)
+	@find $(HANDOFF) -type f ! -name '*.log' | sort | xargs ls -l
