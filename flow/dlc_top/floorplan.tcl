@@ -72,16 +72,40 @@ add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -spacing 0.072 -pitch $grid_m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -spacing 0.096 -pitch $grid_m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -spacing 0.544 -pitch $grid_m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing 1.6 -pitch $grid_m8_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing 1.6 -pitch $grid_m9_pitch -offset 8.0
+add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing $grid_m8_spacing -pitch $grid_m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing -pitch $grid_m9_pitch -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name banks -macro -cells $block_masters -halo 1.0 -voltage_domains CORE
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# Strap each bank on M7 at its own pitch and keep its pin band clear. The
+# drop analysis draws a bank's current at the middle of its supply pins, so
+# one pair stands astride that line. These straps replace the core's M7 over
+# the banks.
+set pair_half [expr {($grid_m7_width + $grid_bank_m7_spacing) / 2}]
+set pair_reach [expr {$pair_half + $grid_m7_width / 2}]
+set far_pairs [expr {int(($bank_width / 2 - $pair_reach - 0.5) / $grid_bank_m7_pitch)}]
+set pin_pairs [expr {int(($bank_width / 2 - $pair_reach - $grid_bank_pin_band) / $grid_bank_m7_pitch)}]
+foreach column {0 1} side {west east} {
+  set instances {}
+  foreach {name site} $bank_sites {
+    if {[lindex $site 0] == $column} {
+      lappend instances $name
+    }
+  }
+  set first_pair [expr {$column == 0 ? $far_pairs : $pin_pairs}]
+  set offset [expr {$bank_width / 2 - $first_pair * $grid_bank_m7_pitch - $pair_half}]
+  define_pdn_grid -name banks_$side -macro -instances $instances -halo 1.0 -voltage_domains CORE
+  add_pdn_stripe -grid banks_$side -layer M7 -width $grid_m7_width -spacing $grid_bank_m7_spacing \
+    -pitch $grid_bank_m7_pitch -offset [format %.3f $offset] -number_of_straps [expr {$far_pairs + $pin_pairs + 1}]
+  add_pdn_connect -grid banks_$side -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid banks_$side -layers {M7 M8}
+  puts [format "grid: %s banks strapped on M7 every %.1f um, %d pairs, first at %.3f um" \
+    $side $grid_bank_m7_pitch [expr {$far_pairs + $pin_pairs + 1}] $offset]
+}
 define_pdn_grid -name srams -macro -cells $macro_masters -halo 1.0 -voltage_domains CORE
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen

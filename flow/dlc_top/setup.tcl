@@ -81,13 +81,20 @@ set grid_m6_pitch 5.4
 set grid_m7_width 0.544
 set grid_m7_pitch 10.8
 
-# Space the M9 straps at half the 40 um bump pitch and the M8 straps at half of
-# that, because the top has only 2% of the drop and its mesh carries every
-# bank's current.
-set grid_m8_width 1.6
-set grid_m8_pitch 10.0
-set grid_m9_width 1.6
-set grid_m9_pitch 20.0
+# The top has only 2% of the drop, and its mesh carries every bank's current
+# from bumps 80 um apart on each net. Both layers are close to the width and
+# spacing limits of wide metal, and M9 keeps a strap under every bump column.
+set grid_m8_width 1.8
+set grid_m8_spacing 1.2
+set grid_m8_pitch 6.0
+set grid_m9_width 1.8
+set grid_m9_spacing 1.2
+set grid_m9_pitch 8.0
+
+# M7 over the banks, clear of the band where the top's wires reach the bank pins
+set grid_bank_m7_spacing 0.544
+set grid_bank_m7_pitch 5.4
+set grid_bank_pin_band 8.0
 
 # scan, chains by clock, after the banks' 32
 set scan_chains {clk 7 reg_clk 1}
