@@ -519,6 +519,15 @@ channels, and an M8 and M9 mesh over the whole die, joined to the banks' M6
 pins through M7. The supply is modelled as a bump array on M9 at about 40 um
 pitch.
 
+The bumps alternate between the nets, so the bumps of one net stand 80 um
+apart along each column, and most of the top's drop lies in spreading their
+current over M9. The mesh is therefore as wide and dense as the spacing rules
+for wide metal allow: 1.8 um straps at 8 um pitch on M9, which keeps a strap
+under every bump column, and 1.8 um straps at 6 um pitch on M8. Over each bank
+the top has M7 straps of its own at 5.4 um pitch, with one pair astride the
+bank's middle and none within 8 um of its pin edge, where the top's wires reach
+the bank pins. Run R7 gives the drop by layer.
+
 
 Sizes
 =====

@@ -99,3 +99,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 52,822 with bank outlines
      - ``r6_signoff.rst``
+   * - R7
+     - dlc_top
+     - GDS, drop, grid, routing and layout sign-off
+     - +33.3 (flow)
+     - 0
+     - +17.0 (flow)
+     - 0
+     - 0
+     - 52,621 with bank outlines (cells and macros in sign-off)
+     - ``r7_ir.rst``
