@@ -18,6 +18,7 @@ import zlib
 BANKS = ("u_bank_sw", "u_bank_nw", "u_bank_se", "u_bank_ne")
 LOWEST = 5
 BANK_PIN_WIDTH = 0.288
+BANK_HALF_SIZE = (52.6, 49.1)
 PIXEL = 1.0
 
 
@@ -265,7 +266,8 @@ def main():
     for bank in BANKS:
         x, y = reported[bank][1:]
         reached[bank] = {layer: max(drop[node] for node, (node_layer, node_x, node_y) in enumerate(position)
-                                    if node_layer == layer and abs(node_x - x) < 52.6 and abs(node_y - y) < 49.1)
+                                    if node_layer == layer and abs(node_x - x) < BANK_HALF_SIZE[0]
+                                    and abs(node_y - y) < BANK_HALF_SIZE[1])
                          for layer in stack}
         reached[bank]["M6"] = drop[worst[bank]]
     print()
