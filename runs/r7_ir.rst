@@ -126,7 +126,16 @@ The analysis lumps each bank's current on its centre line, which is harsher
 on the pins than the bank's spread cells. The M7 pair astride that line
 serves both cases.
 
+The deck check passed on the R7 GDS (``--only drc --out build/so_drc``)::
+
+  PASS  drc          3 of 3 items passed, 711 s
+          note: the deck ran on 137 of the die's 682 windows; --seed draws others
+          note: 136604 markers lie in 14 rules that stock blocks break too, and are not judged
+
+It judged 137 sampled windows, as in R6. No rule outside the 14 stock classes
+fired. Within them, V7.M8.AUX.2 markers rose from 37,821 to 71,999 with the
+denser M7 to M8 vias, and V6.M7.AUX.2 from 12,381 to 13,302.
+
 Setup slack of the rebuilt top fell by 3.3 ps in the flow's own report. Flat
 timing, the clock scripts and the other sign-off checks were not run on the R7
-layout. The deck check (``--only drc``) was started on it at the end of this
-run.
+layout.
