@@ -505,6 +505,29 @@ in both, except pages dropped at or above 64 GB. A run word holds only pages
 logged in the round. A region word names only a region in which a page of the
 round spilled, so it can cover pages that were not logged.
 
+Drain time
+----------
+
+The end-of-round word is transferred no later than *T* cycles after
+completion, counting only the cycles in which ``list_ready`` is high:
+
+.. code-block:: text
+
+   T = 1100 + R + 2 U + min(L + 176, 1792)
+
+   R   region words of the round
+   U   run words of the round
+   L   page records accepted from completion to the end-of-round word
+
+With its table slots free, each bank walks its 256 sets at one set every four
+cycles, two sets at a time through the table pipeline, the inverse mix and the
+sort, and the constant 1,100 covers that walk and its start. Each region word
+adds one list cycle ahead of the runs, each run word at most one merge step
+and one cycle of the banks' word streams, and each lookup that takes the
+walk's table slot one cycle, at most seven for each set because the drain
+takes at least one slot in eight. The 176 counts the records that the four
+banks may still hold at completion, 44 credits each.
+
 
 Registers
 =========

@@ -515,6 +515,7 @@ module dlc_tb;
       expected_markers = expected_markers + 1;
     end else begin
       expected_records = expected_records + 1;
+      pages_accepted_total = pages_accepted_total + 1;
       if (round_before == round_after) begin
         key = {round_before, record[39:0]};
         if (same_cycle_key.exists(key) && same_cycle_key[key] == accept_cycle) begin
@@ -608,6 +609,12 @@ module dlc_tb;
   int report_ready_low = 0;
   longint idle_cycles = 0;
 
+  // running totals by edge for the drain bound
+  longint ready_high_through [longint];
+  longint pages_through [longint];
+  longint pages_accepted_total = 0;
+  longint ready_high_total = 0;
+
   // traffic generators
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
@@ -616,6 +623,7 @@ module dlc_tb;
   localparam int TRAFFIC_SEQUENTIAL = 4;
   localparam int TRAFFIC_FAST_SOURCE = 5;
   localparam int TRAFFIC_SPILL_REGIONS = 6;
+  localparam int TRAFFIC_POOL = 7;
   int generator = TRAFFIC_NONE;
   longint generator_count = 0;
   longint generator_limit = 0;
@@ -630,6 +638,7 @@ module dlc_tb;
   int generator_lane_percent = 70;
   logic generator_parity_only = 1'b0;
   logic [39:0] recent_frames [0:63];
+  logic [39:0] pool_frames [$];
 
   // make records with each source's next sequence
   function automatic logic [63:0] take_page(input int source, input logic [39:0] frame);
@@ -736,6 +745,10 @@ module dlc_tb;
         TRAFFIC_FAST_SOURCE: begin
           frame = generator_pool_base + 40'(random_below(generator_pool_size));
           records[lane] = take_page(generator_source, frame);
+          bundle.valid[lane] = 1'b1;
+        end
+        TRAFFIC_POOL: begin
+          records[lane] = take_page(generator_source, pool_frames[random_below(pool_frames.size())]);
           bundle.valid[lane] = 1'b1;
         end
         TRAFFIC_SPILL_REGIONS: begin
@@ -949,6 +962,41 @@ module dlc_tb;
     rounds_checked = rounds_checked + 1;
   endfunction
 
+  // Time the drain from 10 cycles after the last pass, the earliest completion, because the
+  // ports do not show completion itself. The count can only come out longer than the true
+  // one, so the check is at least as strict as the bound.
+  function automatic void check_drain_time(input logic [15:0] round_number);
+    longint start;
+    longint ready_cycles;
+    longint lookups;
+    longint waits;
+    longint bound;
+    start = -1;
+    for (int copy = 0; copy < 2; copy++) begin
+      if (model_older_valid[copy] && (copy == 0 || alternate_active)) begin
+        if (start < 0 || model_last_pass_cycle[copy] + 10 < start) begin
+          start = model_last_pass_cycle[copy] + 10;
+        end
+      end
+    end
+    if (start < 0 || !ready_high_through.exists(start) || !pages_through.exists(start)) begin
+      note($sformatf("round %0d: drain not timed, as its earliest completion is not in the run's record", round_number));
+      return;
+    end
+
+    // count list_ready cycles and the lookups that can take the walk's table slots
+    ready_cycles = ready_high_total - ready_high_through[start];
+    lookups = pages_accepted_total - pages_through[start] + DRAIN_HELD_RECORDS;
+    waits = (lookups < DRAIN_WAIT_CYCLES) ? lookups : DRAIN_WAIT_CYCLES;
+    bound = DRAIN_BASE_CYCLES + stream_regions + DRAIN_CYCLES_PER_RUN * stream_runs + waits;
+    note($sformatf("round %0d drained in %0d cycles with list_ready high (%0d in all), bound %0d", round_number,
+                   ready_cycles, cycle + 1 - start, bound));
+    if (ready_cycles > bound) begin
+      fail($sformatf("round %0d: end-of-round word %0d list_ready cycles after completion, over the bound of %0d",
+                     round_number, ready_cycles, bound));
+    end
+  endfunction
+
   // check one accepted list word
   function automatic void take_list_word(input logic [63:0] word);
     logic [15:0] round_number;
@@ -1047,6 +1095,7 @@ module dlc_tb;
           fail($sformatf("end-of-round word %h counts %0d regions %0d runs, sent %0d and %0d", word, word[47:32], word[31:16],
                          stream_regions, stream_runs));
         end
+        check_drain_time(round_number);
         finish_round(round_number);
         for (int index = 0; index < 2; index++) begin
           model_older_valid[index] = 1'b0;
@@ -1193,6 +1242,7 @@ module dlc_tb;
         default: list_ready_next = 1'b1;
       endcase
       list_ready = list_ready_next;
+      ready_high_total = ready_high_total + longint'(list_ready_next);
       if (core_judged && rst_n === 1'b1 && !core_quiet_required) begin
         if (list_was_stalled) begin
           if (list_valid_now !== 1'b1) begin
@@ -1215,6 +1265,8 @@ module dlc_tb;
         list_was_stalled = 1'b0;
       end
     end
+    ready_high_through[cycle + 1] = ready_high_total;
+    pages_through[cycle + 1] = pages_accepted_total;
   end
 
   // register port
@@ -2418,6 +2470,39 @@ module dlc_tb;
     wait_traffic_idle(20, 20000);
   endtask
 
+  // Drain a round while a disabled source sends four records per cycle to one page of
+  // every set of bank 0. The pages hit their ways, so nothing spills, and the bank's
+  // credits keep both of its table pipelines busy, so its walk has only the forced slots.
+  task automatic check_saturated_drain();
+    logic [15:0] closing;
+    longint ends_before;
+    int result;
+    note("drain with both table pipelines of bank 0 saturated");
+    pool_frames.delete();
+    for (int set = 0; set < 256; set++) begin
+      pool_frames.push_back(frame_in_set(2'd0, 8'(set), 40'h0));
+    end
+    write_enable(16'hFFBF);
+    push_pages(pool_frames, 6);
+    wait_traffic_idle(20, 20000);
+
+    // start the load, then close the round behind it
+    write_cuts_ahead(0);
+    generator = TRAFFIC_POOL;
+    generator_source = 6;
+    generator_count = 0;
+    generator_limit = 0;
+    wait_cycles(100);
+    closing = model_newest[0];
+    ends_before = end_words_seen;
+    arm_round(closing + 16'd1, ARM_ARMED, result);
+    pass_all_sources();
+    wait_round_end(closing, ends_before, 40000);
+    generator = TRAFFIC_NONE;
+    wait_traffic_idle(20, 20000);
+    write_enable(16'hFFFF);
+  endtask
+
   // overload banks and stall the list port
   task automatic run_credits();
     longint low_before;
@@ -2494,6 +2579,7 @@ module dlc_tb;
     list_ready_percent = 30;
     close_round_finish(40000);
     list_mode = LIST_ALWAYS;
+    check_saturated_drain();
     check_counters("end of credits");
   endtask
 

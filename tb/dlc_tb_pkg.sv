@@ -42,6 +42,12 @@ package dlc_tb_pkg;
   localparam int FLAG_ABOVE_64G = 4;
   localparam int FLAG_LATE = 5;
 
+  // drain time bound, in cycles with list_ready high
+  localparam int DRAIN_BASE_CYCLES = 1100;
+  localparam int DRAIN_CYCLES_PER_RUN = 2;
+  localparam int DRAIN_HELD_RECORDS = 176;
+  localparam int DRAIN_WAIT_CYCLES = 1792;
+
   // rotate an 18-bit half left
   function automatic logic [17:0] rotate_left(input logic [17:0] value, input int amount);
     logic [35:0] doubled;
