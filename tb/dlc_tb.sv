@@ -2295,6 +2295,105 @@ module dlc_tb;
   endtask
 
   // run the spill case, crowded sets, the filters and random spills
+  // Spill a region through an odd set of each bank as the slot's last spill. Two rounds later,
+  // in the same slot, spill another region and then the first one again, both through an even
+  // set. The bank's last-region filter must hold the other region by then, so the first one
+  // passes and gets its region word again.
+  task automatic check_filter_across_pipelines();
+    logic [39:0] region_base [0:3];
+    logic [39:0] odd_page [0:3];
+    logic [39:0] even_page [0:3];
+    logic [39:0] other_page [0:3];
+    logic [39:0] page;
+    logic [39:0] fill [0:3];
+    logic [15:0] round_number;
+    logic found_odd;
+    logic found_even;
+    bit used [bit [14:0]];
+    wait_no_older(20000);
+    round_number = model_newest[0];
+
+    // find for each bank a new region with a page in an empty odd set and pages in even sets
+    for (int bank = 0; bank < 4; bank++) begin
+      found_odd = 1'b0;
+      found_even = 1'b0;
+      while (!found_odd || !found_even) begin
+        region_base[bank] = random_frame_below_64g() & 40'hFF_FFFF_FE00;
+        found_odd = 1'b0;
+        found_even = 1'b0;
+        if (used.exists(region_base[bank][23:9])) begin
+          continue;
+        end
+        for (int offset = 0; offset < 512; offset = offset + 16) begin
+          page = with_bank(region_base[bank] + 40'(offset), 2'(bank));
+          if (set_of(page) % 2 == 0) begin
+            found_even = 1'b1;
+          end else if (!found_odd && set_load(round_number, 2'(bank), set_of(page)) == 0) begin
+            odd_page[bank] = page;
+            found_odd = 1'b1;
+          end
+        end
+      end
+      used[region_base[bank][23:9]] = 1'b1;
+      note($sformatf("region %h spilled from odd set %0d of bank %0d in round %0d, and again from an even set in round %0d",
+                     region_base[bank][23:9], set_of(odd_page[bank]), bank, round_number, round_number + 16'd2));
+    end
+
+    // fill each odd set and spill its region last in this round
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        fill[index] = page_in_new_region(2'(bank), set_of(odd_page[bank]), used);
+        required_run_page[{round_number, fill[index]}] = 1'b1;
+      end
+      push_bundle(4'b1111, take_page(0, fill[0]), take_page(1, fill[1]), take_page(2, fill[2]), take_page(3, fill[3]), 0);
+      push_bundle(4'b0001, take_page(0, odd_page[bank]), 64'h0, 64'h0, 64'h0, 0);
+      forbidden_run_page[{round_number, odd_page[bank]}] = 1'b1;
+      required_region[{round_number, odd_page[bank][23:9]}] = 1'b1;
+    end
+    wait_traffic_idle(20, 2000);
+    close_round(20000);
+    close_round(20000);
+    round_number = round_number + 16'd2;
+
+    // pick an empty even set that a page of each region maps to
+    for (int bank = 0; bank < 4; bank++) begin
+      found_even = 1'b0;
+      for (int offset = 0; offset < 512 && !found_even; offset = offset + 16) begin
+        even_page[bank] = with_bank(region_base[bank] + 40'(offset), 2'(bank));
+        if (set_of(even_page[bank]) % 2 == 0 && set_load(round_number, 2'(bank), set_of(even_page[bank])) == 0) begin
+          found_even = 1'b1;
+        end
+      end
+      if (!found_even) begin
+        fail($sformatf("no empty even set for region %h in bank %0d", region_base[bank][23:9], bank));
+        return;
+      end
+    end
+
+    // fill each even set and spill another region
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        fill[index] = page_in_new_region(2'(bank), set_of(even_page[bank]), used);
+        required_run_page[{round_number, fill[index]}] = 1'b1;
+      end
+      other_page[bank] = page_in_new_region(2'(bank), set_of(even_page[bank]), used);
+      push_bundle(4'b1111, take_page(0, fill[0]), take_page(1, fill[1]), take_page(2, fill[2]), take_page(3, fill[3]), 0);
+      push_bundle(4'b0001, take_page(0, other_page[bank]), 64'h0, 64'h0, 64'h0, 0);
+      forbidden_run_page[{round_number, other_page[bank]}] = 1'b1;
+      required_region[{round_number, other_page[bank][23:9]}] = 1'b1;
+    end
+    wait_traffic_idle(20, 2000);
+
+    // spill the first regions again
+    for (int bank = 0; bank < 4; bank++) begin
+      push_bundle(4'b0001, take_page(0, even_page[bank]), 64'h0, 64'h0, 64'h0, 0);
+      forbidden_run_page[{round_number, even_page[bank]}] = 1'b1;
+      required_region[{round_number, even_page[bank][23:9]}] = 1'b1;
+    end
+    wait_traffic_idle(20, 2000);
+    close_round(20000);
+  endtask
+
   task automatic run_spill();
     longint low_before;
     longint accepted_before;
@@ -2306,6 +2405,9 @@ module dlc_tb;
     check_spill_crowd();
     close_round(20000);
     check_filters_cleared();
+    for (int slot = 0; slot < 2; slot++) begin
+      check_filter_across_pipelines();
+    end
 
     // fill the tables, then spill random regions two per cycle
     note("random-region spills at two per cycle over full tables");
