@@ -276,24 +276,14 @@ module dlc_merge
     end
   end
 
-  // Judge the checks only after a reset of eight cycles or more. The state before it is
-  // unknown or random, and a random start of the synchronizers can give a shorter pulse
-  // that resets only some units. The count feeds nothing but the checks, so synthesis
-  // removes it.
-  logic [3:0] reset_length = 4'd0;
-  logic       reset_seen;
+  // arm the checks after a full reset
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (reset_length != 4'd8) begin
-      if (rst) begin
-        reset_length <= reset_length + 4'd1;
-      end else begin
-        reset_length <= 4'd0;
-      end
-    end
-  end
-
-  assign reset_seen = reset_length == 4'd8;
+  dlc_check_guard u_check_guard (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (reset_seen)
+  );
 
   // check the FIFOs, the drain window and the ascending bases within a set
   always_ff @(posedge clk) begin
