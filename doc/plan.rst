@@ -258,14 +258,14 @@ side beside the bank. All pins stand on the bank's spine-facing edge.
      - out
      - 31
      - frame bits 39:9
-   * - ``stat_init_done``, ``stat_drain_busy``
+   * - ``stat_init_done``
      - out
-     - 1 each
-     - clear after reset done, drain walk in progress
-   * - ``stat_repeat``, ``stat_spill_drop``
+     - 1
+     - clear after reset done
+   * - ``stat_repeat``
      - out
-     - 3, 2
-     - repeats and filtered spills this cycle
+     - 3
+     - repeats dropped this cycle
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -277,7 +277,7 @@ side beside the bank. All pins stand on the bank's spine-facing edge.
 
 A bank sends a drain word only with a drain credit (8 at reset) and a spill
 only with a spill credit (6 at reset, since a spill credit takes six
-cycles from the bank's send to its reuse). That makes 274 pins. On 86 um of pin edge
+cycles from the bank's send to its reuse). That makes 271 pins. On 86 um of pin edge
 over two layers (M4 and M6) they need a pitch of about 0.63 um, about 13 M4 or
 10 M6 tracks per pin.
 

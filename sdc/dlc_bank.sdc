@@ -125,7 +125,7 @@ set_output_delay {*}$outside -max $output_budget $spill_outputs
 set_output_delay {*}$outside -min $output_hold $spill_outputs
 
 # status
-set status_outputs [get_ports {stat_init_done stat_drain_busy stat_repeat stat_spill_drop}]
+set status_outputs [get_ports {stat_init_done stat_repeat}]
 set_output_delay {*}$outside -max $output_budget $status_outputs
 set_output_delay {*}$outside -min $output_hold $status_outputs
 

@@ -22,9 +22,7 @@ module dlc_bank
   output logic [30:0]  spill_region,
   output logic         spill_slot,
   output logic         stat_init_done,
-  output logic         stat_drain_busy,
   output logic [2:0]   stat_repeat,
-  output logic [1:0]   stat_spill_drop,
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [7:0]   scan_in,
@@ -67,7 +65,6 @@ module dlc_bank
   logic         walk_slot;
   logic         walk_force;
   logic         walk_grant;
-  logic         walk_busy;
   logic         result_valid;
   logic [7:0]   result_set;
   logic [119:0] result_tags;
@@ -77,7 +74,6 @@ module dlc_bank
   logic         even_landed_slot;
   logic         odd_landed;
   logic         odd_landed_slot;
-  logic [1:0]   spill_drop_count;
   logic         spill_available;
   logic [30:0]  spill_head_region;
   logic         spill_head_slot;
@@ -91,7 +87,6 @@ module dlc_bank
   logic [1:0]   report_freed;
   logic [1:0]   report_landed0;
   logic [1:0]   report_landed1;
-  logic [1:0]   report_spill_drop;
 
   // register the reset once more
   always_ff @(posedge clk) begin
@@ -187,7 +182,6 @@ module dlc_bank
     .even_landed_slot  (even_landed_slot),
     .odd_landed        (odd_landed),
     .odd_landed_slot   (odd_landed_slot),
-    .spill_drop_count  (spill_drop_count),
     .spill_available   (spill_available),
     .spill_head_region (spill_head_region),
     .spill_head_slot   (spill_head_slot),
@@ -211,7 +205,6 @@ module dlc_bank
     .walk_set       (walk_set),
     .walk_slot      (walk_slot),
     .force_slot     (walk_force),
-    .busy           (walk_busy),
     .drain_valid    (drain_valid),
     .drain_key      (drain_key),
     .drain_end      (drain_end),
@@ -248,7 +241,6 @@ module dlc_bank
       report_freed <= 2'd0;
       report_landed0 <= 2'd0;
       report_landed1 <= 2'd0;
-      report_spill_drop <= 2'd0;
     end else begin
       report_drop_count <= drop_count;
       report_drop_slot0 <= drop_slot0;
@@ -256,7 +248,6 @@ module dlc_bank
       report_freed <= freed_count;
       report_landed0 <= {1'b0, even_landed && !even_landed_slot} + {1'b0, odd_landed && !odd_landed_slot};
       report_landed1 <= {1'b0, even_landed && even_landed_slot} + {1'b0, odd_landed && odd_landed_slot};
-      report_spill_drop <= spill_drop_count;
     end
   end
 
@@ -267,17 +258,13 @@ module dlc_bank
       rec_landed0 <= 3'd0;
       rec_landed1 <= 3'd0;
       stat_repeat <= 3'd0;
-      stat_spill_drop <= 2'd0;
       stat_init_done <= 1'b0;
-      stat_drain_busy <= 1'b0;
     end else begin
       rec_credit <= report_drop_count + {1'b0, report_freed};
       rec_landed0 <= report_drop_slot0 + {1'b0, report_landed0};
       rec_landed1 <= report_drop_slot1 + {1'b0, report_landed1};
       stat_repeat <= report_drop_count;
-      stat_spill_drop <= report_spill_drop;
       stat_init_done <= init_done;
-      stat_drain_busy <= walk_busy;
     end
   end
 

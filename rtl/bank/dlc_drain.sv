@@ -16,7 +16,6 @@ module dlc_drain
   output logic [7:0]   walk_set,
   output logic         walk_slot,
   output logic         force_slot,
-  output logic         busy,
   output logic         drain_valid,
   output logic [37:0]  drain_key,
   output logic         drain_end,
@@ -49,6 +48,7 @@ module dlc_drain
   logic         sorted_ready;
   logic         key_advance;
   logic         key_ready;
+  logic         busy;
 
   // Walk the sets in ascending order. At most two sets are issued and not yet sent, so a
   // set leaving the table always finds the key stage empty or moving on.

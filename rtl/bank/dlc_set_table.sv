@@ -27,7 +27,6 @@ module dlc_set_table (
   output logic         even_landed_slot,
   output logic         odd_landed,
   output logic         odd_landed_slot,
-  output logic [1:0]   spill_drop_count,
   output logic         spill_available,
   output logic [30:0]  spill_head_region,
   output logic         spill_head_slot,
@@ -217,7 +216,6 @@ module dlc_set_table (
   assign even_landed_slot = even_decision_slot;
   assign odd_landed = odd_decided_landed || odd_repeat;
   assign odd_landed_slot = odd_decision_slot;
-  assign spill_drop_count = {1'b0, even_repeat} + {1'b0, odd_repeat};
 
   // queue the spills that pass
   always_ff @(posedge clk) begin

@@ -233,9 +233,7 @@ module dlc_top
   logic [3:0][REGION_WIDTH-1:0] spill_region;
   logic [3:0]                  spill_slot;
   logic [3:0]                  stat_init_done;
-  logic [3:0]                  stat_drain_busy;
   logic [3:0][2:0]             stat_repeat;
-  logic [3:0][1:0]             stat_spill_drop;
 
   dlc_bank u_bank_sw (
     .clk              (clk),
@@ -258,9 +256,7 @@ module dlc_top
     .spill_region     (spill_region[0]),
     .spill_slot       (spill_slot[0]),
     .stat_init_done   (stat_init_done[0]),
-    .stat_drain_busy  (stat_drain_busy[0]),
     .stat_repeat      (stat_repeat[0]),
-    .stat_spill_drop  (stat_spill_drop[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[7:0]),
@@ -288,9 +284,7 @@ module dlc_top
     .spill_region     (spill_region[1]),
     .spill_slot       (spill_slot[1]),
     .stat_init_done   (stat_init_done[1]),
-    .stat_drain_busy  (stat_drain_busy[1]),
     .stat_repeat      (stat_repeat[1]),
-    .stat_spill_drop  (stat_spill_drop[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[15:8]),
@@ -318,9 +312,7 @@ module dlc_top
     .spill_region     (spill_region[2]),
     .spill_slot       (spill_slot[2]),
     .stat_init_done   (stat_init_done[2]),
-    .stat_drain_busy  (stat_drain_busy[2]),
     .stat_repeat      (stat_repeat[2]),
-    .stat_spill_drop  (stat_spill_drop[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[23:16]),
@@ -348,9 +340,7 @@ module dlc_top
     .spill_region     (spill_region[3]),
     .spill_slot       (spill_slot[3]),
     .stat_init_done   (stat_init_done[3]),
-    .stat_drain_busy  (stat_drain_busy[3]),
     .stat_repeat      (stat_repeat[3]),
-    .stat_spill_drop  (stat_spill_drop[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[31:24]),
