@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/dlc_pkg.sv",
     "rtl/common/dlc_sync.sv",
+    "rtl/common/dlc_tie_cell.sv",
     "rtl/common/dlc_check_guard.sv",
     "rtl/common/dlc_clock_gate.sv",
     "rtl/common/dlc_ram_regfile.sv",

@@ -34,6 +34,7 @@
     "files": [
       "macros/fakeram_256x64.v",
       "rtl/common/dlc_ram_sp.sv",
+      "rtl/common/dlc_tie_cell.sv",
       "rtl/top/dlc_bitmap.sv",
       "rtl/top/dlc_ingest.sv",
       "rtl/top/dlc_list_out.sv",

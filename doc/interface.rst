@@ -546,7 +546,7 @@ is ignored. Bits not listed read as zero and are ignored on write.
      - ``ID``
      - RO
      - 0x444C_4301
-     - constant
+     - [31:8] 0x444C43. [7:0] revision.
    * - 0x01
      - ``STATUS``
      - RO
@@ -585,6 +585,10 @@ is ignored. Bits not listed read as zero and are ignored on write.
      - RO
      - 0
      - Listed below.
+
+The revision in ``ID`` tells you which set-index mix the engine carries, and
+so the order of run words across sets. Revision 0x01 carries the mix given
+under Page placement.
 
 ``STATUS`` bits 16 and 17 are never set together. Bit 16 is set from an
 accepted arm to completion, and bit 17 from completion to the transfer of the

@@ -63,14 +63,15 @@ def main():
     arguments = parser.parse_args()
     results = {}
 
-    # run the RTL with an own clock-gate model
+    # run the RTL with models of the kit cells that it instantiates
     if arguments.rtl:
         folder = os.path.join(arguments.out, "rtl")
         os.makedirs(folder, exist_ok=True)
         for path in arguments.rtl + SRAM_MODELS:
             if not os.path.exists(path):
                 raise CheckError(f"no source {path}")
-        models = write_cell_models({"ICGx1_ASAP7_75t_R"}, os.path.join(folder, "models"))
+        models = write_cell_models({"ICGx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"},
+                                   os.path.join(folder, "models"))
         results["rtl"] = run_bench("rtl", arguments.rtl + SRAM_MODELS + [models[1], BENCH], folder,
                                    arguments.timeout)
 

@@ -8,6 +8,10 @@ set block_masters {dlc_bank}
 # cells that repair may not use: weak drives, flops without a scan twin, latches
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# The ID register's revision bits are tie cells that an ECO swaps in place, so
+# repair must never remove, merge or rebuild them.
+set fixed_tie_cells {u_regs.u_revision_bit_*.g_cell.u_tie}
+
 # routing layers
 set min_routing_layer M2
 set max_routing_layer M7

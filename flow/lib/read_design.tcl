@@ -42,6 +42,17 @@ if {[info exists ::env(FLOW_DB)]} {
   link_design $design_name
 }
 
+# keep the level's fixed tie cells and their nets out of every repair
+if {[info exists fixed_tie_cells]} {
+  set ties [get_cells $fixed_tie_cells]
+  if {[llength $ties] == 0} {
+    error "read_design: no cell matches $fixed_tie_cells"
+  }
+  set_dont_touch $ties
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties]]
+  puts "read_design: [llength $ties] tie cells kept from repair"
+}
+
 # keep repair off the cells that the design may not use
 set_dont_use $dont_use_cells
 

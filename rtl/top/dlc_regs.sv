@@ -58,7 +58,8 @@ module dlc_regs (
   localparam logic [3:0] PAGE_CUT = 4'h1;
   localparam logic [3:0] PAGE_WATERMARK = 4'h2;
   localparam logic [3:0] PAGE_COUNTER = 4'h3;
-  localparam logic [31:0] ID_VALUE = 32'h444C4301;
+  localparam logic [23:0] ID_DESIGN = 24'h444C43;
+  localparam logic [7:0] ID_REVISION = 8'h01;
 
   localparam logic [2:0] RESULT_BUSY = 3'd3;
   localparam logic [2:0] RESULT_CUTS_MISSING = 3'd4;
@@ -304,6 +305,19 @@ module dlc_regs (
     end
   end
 
+  // Build the revision field from tie cells, one per bit, which an ECO swaps in place
+  // to change the revision without a new synthesis.
+  logic [7:0] revision;
+
+  dlc_tie_cell #(.VALUE(ID_REVISION[0])) u_revision_bit_0 (.value(revision[0]));
+  dlc_tie_cell #(.VALUE(ID_REVISION[1])) u_revision_bit_1 (.value(revision[1]));
+  dlc_tie_cell #(.VALUE(ID_REVISION[2])) u_revision_bit_2 (.value(revision[2]));
+  dlc_tie_cell #(.VALUE(ID_REVISION[3])) u_revision_bit_3 (.value(revision[3]));
+  dlc_tie_cell #(.VALUE(ID_REVISION[4])) u_revision_bit_4 (.value(revision[4]));
+  dlc_tie_cell #(.VALUE(ID_REVISION[5])) u_revision_bit_5 (.value(revision[5]));
+  dlc_tie_cell #(.VALUE(ID_REVISION[6])) u_revision_bit_6 (.value(revision[6]));
+  dlc_tie_cell #(.VALUE(ID_REVISION[7])) u_revision_bit_7 (.value(revision[7]));
+
   // select the read value
   logic [3:0] register_index;
 
@@ -314,7 +328,7 @@ module dlc_regs (
     case (access_addr[7:4])
       4'h0: begin
         case (access_addr)
-          ADDR_ID: read_value = ID_VALUE;
+          ADDR_ID: read_value = {ID_DESIGN, revision};
           ADDR_STATUS: read_value = {12'd0, cuts_all_written, init_done, drain_busy, older_closing, newest_round};
           ADDR_SRC_ENABLE: read_value = {16'd0, source_enable};
           ADDR_ARM: read_value = {13'd0, last_result, arm_round};
