@@ -114,6 +114,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Keep the tie cells of the ID register's revision field under their names, so that
+# an ECO can swap a master in place and the field follows.
+if {$level eq "dlc_top"} {
+  set_dont_touch [get_cells u_regs.u_revision_bit_*]
+}
+
 # ---- Constraints
 
 # read the level's constraints in functional mode, with the sign-off command's arrival procedures
