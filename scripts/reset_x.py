@@ -72,8 +72,7 @@ def main():
                 raise CheckError(f"no source {path}")
         models = write_cell_models({"ICGx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"},
                                    os.path.join(folder, "models"))
-        results["rtl"] = run_bench("rtl", arguments.rtl + SRAM_MODELS + [models[1], BENCH], folder,
-                                   arguments.timeout)
+        results["rtl"] = run_bench("rtl", arguments.rtl + SRAM_MODELS + models + [BENCH], folder, arguments.timeout)
 
     # run each pair of netlists with Liberty cell models
     for name, top, bank in arguments.netlist:
