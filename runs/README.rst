@@ -99,3 +99,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 52,822 with bank outlines
      - ``r6_signoff.rst``
+   * - R7
+     - both
+     - GDS, gate-level, bench and equivalence checks
+     - not checked
+     - not checked
+     - not checked
+     - not checked
+     - not checked
+     - not checked
+     - ``r7_reset_guard.rst``
