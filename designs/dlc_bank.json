@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/dlc_pkg.sv",
     "rtl/common/dlc_sync.sv",
+    "rtl/common/dlc_check_guard.sv",
     "rtl/common/dlc_clock_gate.sv",
     "rtl/common/dlc_ram_regfile.sv",
     "rtl/bank/dlc_bank.sv",
@@ -33,6 +34,7 @@
     "files": [
       "macros/fakeram_256x64.v",
       "rtl/common/dlc_ram_sp.sv",
+      "rtl/common/dlc_tie_cell.sv",
       "rtl/top/dlc_bitmap.sv",
       "rtl/top/dlc_ingest.sv",
       "rtl/top/dlc_list_out.sv",

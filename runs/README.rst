@@ -109,3 +109,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 52,621 with bank outlines (cells and macros in sign-off)
      - ``r7_ir.rst``
+   * - R8
+     - both
+     - GDS, gate-level, bench and equivalence checks
+     - not checked
+     - not checked
+     - not checked
+     - not checked
+     - not checked
+     - not checked
+     - ``r8_reset_guard.rst``

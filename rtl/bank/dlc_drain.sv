@@ -16,7 +16,6 @@ module dlc_drain
   output logic [7:0]   walk_set,
   output logic         walk_slot,
   output logic         force_slot,
-  output logic         busy,
   output logic         drain_valid,
   output logic [37:0]  drain_key,
   output logic         drain_end,
@@ -49,6 +48,7 @@ module dlc_drain
   logic         sorted_ready;
   logic         key_advance;
   logic         key_ready;
+  logic         busy;
 
   // Walk the sets in ascending order. At most two sets are issued and not yet sent, so a
   // set leaving the table always finds the key stage empty or moving on.
@@ -175,24 +175,14 @@ module dlc_drain
     end
   end
 
-  // Judge the checks only after a reset of eight cycles or more. The state before it is
-  // unknown or random, and a random start of the synchronizers can give a shorter pulse
-  // that resets only some units. The count feeds nothing but the checks, so synthesis
-  // removes it.
-  logic [3:0] reset_length = 4'd0;
-  logic       reset_seen;
+  // arm the checks after a full reset
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (reset_length != 4'd8) begin
-      if (rst) begin
-        reset_length <= reset_length + 4'd1;
-      end else begin
-        reset_length <= 4'd0;
-      end
-    end
-  end
-
-  assign reset_seen = reset_length == 4'd8;
+  dlc_check_guard u_check_guard (
+    .clk   (clk),
+    .rst   (rst),
+    .armed (reset_seen)
+  );
 
   // check the capture room, the credits and the start
   always_ff @(posedge clk) begin
