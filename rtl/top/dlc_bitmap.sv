@@ -40,7 +40,7 @@ module dlc_bitmap
 
   // E11 spill registers
   logic [3:0]                   input_valid;
-  logic [3:0][REGION_WIDTH-1:0] input_region;
+  logic [3:0][14:0]             input_region;
   logic [3:0]                   input_slot;
   logic [3:0]                   input_above;
 
@@ -192,19 +192,15 @@ module dlc_bitmap
     end
   end
 
+  // Keep only the 15 region bits inside 64 GB and one flag for the bits above, which
+  // nothing reads one by one.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (spill_valid[bank]) begin
-        input_region[bank] <= spill_region[bank];
+        input_region[bank] <= spill_region[bank][14:0];
+        input_above[bank] <= |spill_region[bank][REGION_WIDTH-1:15];
         input_slot[bank] <= spill_slot[bank];
       end
-    end
-  end
-
-  // flag regions at or above 64 GB
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      input_above[bank] = |input_region[bank][REGION_WIDTH-1:15];
     end
   end
 
@@ -226,7 +222,7 @@ module dlc_bitmap
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         if (!queue_placed[bank] && !queue_valid_next[bank][entry]) begin
           queue_valid_next[bank][entry] = 1'b1;
-          queue_region_next[bank][entry] = input_region[bank][14:0];
+          queue_region_next[bank][entry] = input_region[bank];
           queue_above_next[bank][entry] = input_above[bank];
           queue_slot_next[bank][entry] = input_slot[bank];
           queue_placed[bank] = 1'b1;
