@@ -58,7 +58,6 @@ module dlc_merge
   logic [3:0]            candidate;
   logic [3:0][3:0]       less;
   logic [3:0]            is_min;
-  logic [3:0]            matches_group;
   logic                  any_candidate;
   logic                  group_hit;
   logic [BASE_WIDTH-1:0] min_base;
@@ -185,7 +184,6 @@ module dlc_merge
   always_comb begin
     min_base = '0;
     min_mask = '0;
-    group_hit = 1'b0;
     for (int bank = 0; bank < 4; bank++) begin
       is_min[bank] = candidate[bank];
       for (int other = 0; other < 4; other++) begin
@@ -193,14 +191,16 @@ module dlc_merge
           is_min[bank] = 1'b0;
         end
       end
-      matches_group[bank] = group_valid & (fifo_base[bank][0] == group_base);
       if (is_min[bank]) begin
         min_base = min_base | fifo_base[bank][0];
         min_mask = min_mask | (16'd1 << fifo_page[bank][0]);
-        group_hit = group_hit | matches_group[bank];
       end
       fifo_pop[bank] = step & (is_min[bank] | (~bank_done[bank] & fifo_valid[bank][0] & fifo_none[bank][0]));
     end
+
+    // Compare the group with the lowest base once, since every popped head holds that base.
+    // Without a candidate the result is not used.
+    group_hit = group_valid & (min_base == group_base);
   end
 
   // finish the set once every bank has popped its end word
