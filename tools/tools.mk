@@ -101,3 +101,24 @@ build/equiv/%/result: build/equiv/%/stamp build/$$(EQUIV_LEVEL_$$*)/synth.v
 	  $(THREADS) $(EQUIV_BUDGET_S) $(EQUIV_CELL_LIBS) $(LIBERTY_DIR)/$(EQUIV_MACRO_$(EQUIV_LEVEL_$*)).lib
 	cd $$(readlink -f build/equiv/$*) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
 	@echo "equivalence: $(EQUIV_NETLIST_$*) is equal to the RTL of $(EQUIV_LEVEL_$*)" | tee $@
+
+# ---- Cells by unit
+
+# Synthesize the top a second time with every module kept, into a folder of its
+# own, and list each module's cells, flops and area. The flow never reads this
+# netlist, and the flat synthesis above stays as it is.
+BY_MODULE = build/dlc_top_by_module
+
+.PHONY: synth-top-by-module
+synth-top-by-module: $(BY_MODULE)/synth_units.txt
+
+$(BY_MODULE)/synth.stamp: FORCE
+	$(call content_stamp,$(TOP_SOURCES) sdc/dlc_top.sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(THREADS) by_module=1)
+
+$(BY_MODULE)/synth_units.txt: $(BY_MODULE)/synth.stamp
+	@echo "synthesis: dlc_top with every module kept, into $(BY_MODULE)"
+	SYNTH_BY_MODULE=1 SYNTH_VT= SYNTH_GOAL= SYNTH_BLOCK_LIB= $(SYNTH) $(SYNTH_SCRIPT) dlc_top $(BY_MODULE) $(THREADS) 2>&1 | tee $(BY_MODULE)/synth.log
+	awk -f tools/cells_by_module.awk $(BY_MODULE)/synth_cell_usage.txt > $@.new
+	@test -s $@.new || { echo "synth-top-by-module: no modules in $(BY_MODULE)/synth_cell_usage.txt"; exit 1; }
+	mv $@.new $@
+	@cat $@
