@@ -1,7 +1,7 @@
 # LenaDelta-DLC bank partition, from the specification
 kind = "block"
 kit = "asap7"
-cells = 48000                      # a ceiling, twice the planned 24,000
+cells = 48000                      # size ceiling for synthesis
 
 [limits]
 ir_drop_pct = 1.0                  # the bank's share of the 3% per rail
@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+[[goal]]
+figure = "die_area_um2"     # outline at 52% bank utilization, frozen with the RTL
+max = 10400

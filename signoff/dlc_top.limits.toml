@@ -1,7 +1,7 @@
 # LenaDelta-DLC top level, from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000                      # a ceiling, twice the planned 16,000
+cells = 32000                      # size ceiling for synthesis
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% per rail
@@ -66,3 +66,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 4000
+
+[[goal]]
+figure = "die_area_um2"     # outline from the banks at 52% round the spine, frozen with the RTL
+max = 66700
