@@ -49,10 +49,10 @@ equiv-top-synth: build/equiv/top_synth/result
 
 # ---- Cell counts
 
-# Compare each level's synthesized cell count with the plan's estimate, and
-# fail where a count is missing or over it.
+# Compare each level's synthesized cell count with its planned size in the
+# Plan, section Sizes, and fail where a count is missing or over it.
 BANK_PLANNED_CELLS = 24000
-TOP_PLANNED_CELLS = 16000
+TOP_PLANNED_CELLS = 36000
 
 counts: build/dlc_bank/synth.v build/dlc_top/synth.v
 	@status=0; \

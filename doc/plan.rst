@@ -11,7 +11,7 @@ out of a 64-bit list port.
 
 The engine is built in ASAP7 at 800 MHz as a top level, ``dlc_top``, around
 four placed instances of one hardened partition, ``dlc_bank``. It holds 22
-SRAMs and about 112,000 cells: 24,000 in each bank and 16,000 at the top.
+SRAMs and about 132,000 cells: 24,000 in each bank and 36,000 at the top.
 
 This document is the specification of the design, its floorplan and its
 clocking. What you see at the ports and registers is specified in the
@@ -541,6 +541,50 @@ channel, about 37 um, and leaves about 57 um of the core's width for the
 logic. The two SRAMs of a column are 67.2 um tall and fit the 86 um core
 height with room between them.
 
+Top
+---
+
+The top is planned at 36,000 cells, the synthesized count of its RTL (35,895
+cells in run R7) rounded up to the next thousand. The first estimate of
+16,000 did not count the queues that the bitmap and the merge need for four
+banks at once. The bitmap judges the heads of four spill queues against a
+16-entry filter per slot in every cycle, and combines spills in four
+read-modify-write queues of 64-bit words. The merge keeps an 8-entry drain
+FIFO of 42-bit words per bank, one for each drain credit.
+
+The table gives each unit's cells from a synthesis that keeps every module
+(``make synth-top-by-module``, run R7). Optimization stops at each module
+border there, so its total is 618 cells above the flat count. Each unit's
+figures are its own standard cells.
+
+=================  ======  ======  ==========
+Unit               Cells   Flops   Area um2
+=================  ======  ======  ==========
+``dlc_bitmap``     15,995  2,665   2,134
+``dlc_merge``      7,394   1,665   1,007
+``dlc_watermark``  4,131   691     549
+``dlc_regs``       3,363   733     465
+``dlc_xbar``       1,691   708     276
+``dlc_round_tag``  1,600   168     202
+``dlc_staging``    876     202     118
+``dlc_list_out``   697     168     96
+``dlc_ingest``     513     252     86
+``dlc_reg_port``   193     61      28
+other              60      16      4,136
+by module          36,513  7,329   9,097
+flat               35,895  7,329   9,071
+=================  ======  ======  ==========
+
+The other cells are the six SRAMs (688 um2 each, four in the bitmap and two in
+staging), the four banks as black boxes, the four reset synchronizers, the
+clock gate and the top's own registers.
+
+The ``cells`` values in the sign-off limits, 48,000 for the bank and 32,000
+for the top, are the lock's size ceilings for synthesis, not the planned
+sizes. Sign-off's size check allows 1.5 times each value. The planned sizes
+are 24,000 for the bank and 36,000 for the top, and ``make counts`` compares
+each level's synthesized count with them.
+
 Spine and die
 -------------
 
@@ -553,10 +597,10 @@ Channel between the SRAM columns                    10 um
 Spine width                                         about 80 um
 Die width, 6 + 96.5 + 80 + 96.5 + 6                 285 um
 Die height, 6 + 88 + 10 + 88 + 6                    198 um
-Top cells, 16,000 at about 0.13 um2                 2,100 um2
+Top cells, 36,000 at about 0.13 um2                 4,680 um2
 Top SRAMs, 6 x 688 um2                              4,130 um2
 Spine area, 80 x 186 um                             14,880 um2
-Spine utilization, 6,230 / 14,880                   42%
+Spine utilization, 8,810 / 14,880                   59%
 ==================================================  ============
 
 The bands are wide for routing rather than cells. The 160 lane wires to each
@@ -739,8 +783,9 @@ The RTL is frozen at commit 48d86e5, after the first full pass through
 sign-off at both levels. From then on an RTL change needs a reason from a
 report, a review or a failing test, and its commit message names it. The
 hash change is made as an ECO on the frozen design, as the integration notes
-describe. One change has followed, commit 5d511fc, whose message names the
-sign-off report line that called for it.
+describe. Three changes have followed. Commit 5d511fc names the sign-off
+report line that called for it, and commits 3327c0d and 54326d1 remove logic
+that serves no function from the bitmap and the merge (run R7).
 
 As built
 ========

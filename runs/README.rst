@@ -99,3 +99,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 52,822 with bank outlines
      - ``r6_signoff.rst``
+   * - R7
+     - dlc_top
+     - synthesis, flat and by module
+     - +3 (estimate)
+     - 0
+     -
+     -
+     -
+     - 9,071, 35,895 cells
+     - ``r7_top_cells.rst``
