@@ -119,3 +119,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - not checked
      - not checked
      - ``r8_reset_guard.rst``
+   * - R9
+     - dlc_top
+     - synthesis, flat and by module
+     - +3 (estimate)
+     - 0
+     -
+     -
+     -
+     - 9,071, 35,895 cells
+     - ``r9_top_cells.rst``
