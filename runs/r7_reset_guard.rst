@@ -66,10 +66,11 @@ bank ``equiv`` and ``rtl``             pass                          6 of 6 each
 bank coverage, lines and branches      99.5%, 99.0%                  99.4%, 98.8% (``so_bank_cm``)
 top coverage, lines and branches       99.6%, 99.1%                  99.6%, 99.0% (``so_top_cov``)
 bank mutants, all and control          90%, 95%                      93%, 95% (``so_bank_cm``)
+top mutants, all and control           93%, 80%                      93%, 85% (``so_top_mut``)
 four-state reset run                   pass                          pass (``make check-reset``)
 =====================================  ============================  =============================
 
 The lock check failed in ``so_b``: the project's two limits files differ from
 the locked copies, which now hold a ``die_area_um2`` goal. Not run on these
-layouts: the top's mutants, timing, power, IR drop, DRC, LVS and
+layouts: timing, power, IR drop, DRC, LVS and
 the rest of the full sign-off.
