@@ -135,6 +135,10 @@ synthesize -goal $goal -stages $output/stages
 
 # write the netlist flat, with the kept modules' paths in every name
 write_netlist -flat -paths $output/synth.v
+
+# Write it by module too. The ECO reads there which nets of the flat netlist
+# each kept module's port bits are on.
+write_netlist $output/synth_modules.v
 write_register_record -flat $output/registers.tsv
 
 # report results, worst paths, the estimate and design rules
