@@ -541,6 +541,39 @@ channel, about 37 um, and leaves about 57 um of the core's width for the
 logic. The two SRAMs of a column are 67.2 um tall and fit the 86 um core
 height with room between them.
 
+Hash regions
+------------
+
+The mix and its inverse sit in two placement regions beside the bank pins,
+``set_hash`` with the four mix instances of the input lanes and ``unhash``
+with the six inverse instances, four in the drain and one in each table
+pipeline. The later hash keeps the three rounds of 3-input XOR, so synthesis
+of the new mix in place gives about the same area (63.0 um2 against 63.2 um2
+in ``set_hash``, 70.9 um2 against 74.0 um2 in ``unhash``). Written out flat,
+each output bit of the new mix takes up to 13 inputs where today's take 11,
+324 two-input XOR terms against 252. Each region is therefore sized for its
+synthesized cones with 25% more area, plus its spares, at 45% utilization.
+The spares are weighted to the cells of the new mix: 12 XOR2 or XNOR2 cells
+and three buffers per mix instance, and a few inverters and gates. A larger
+share of spares would take the outline past its goal of 10,400 um2, so the
+sites that the old cones free take the rest.
+
+===================================================  ============  ============
+Item                                                 ``set_hash``  ``unhash``
+===================================================  ============  ============
+Cones as synthesized                                 63.2 um2      74.0 um2
+Cones with 25% growth                                79.0 um2      92.5 um2
+Spares (XOR2 and XNOR2, BUFx2, others)               48, 12, 8     72, 18, 8
+Spare area                                           9.2 um2       13.4 um2
+Region at 45%, um                                    11.4 x 17.0   12.5 x 18.6
+Cones as routed (run R7)                             69.2 um2      83.2 um2
+Utilization as routed, cones and spares (run R7)     40.6%         41.5%
+Free after the fillers and old cones leave (run R7)  184.4 um2     219.7 um2
+===================================================  ============  ============
+
+The spares count in the outline, which grows to 105.52 x 98.28 um
+(10,370 um2) for a routed utilization of 53.6% (run R7).
+
 Spine and die
 -------------
 

@@ -99,3 +99,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 52,822 with bank outlines
      - ``r6_signoff.rst``
+   * - R7
+     - dlc_bank
+     - GDS, timing and layout groups
+     - +212
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 5,276
+     - ``r7_hash_regions.rst``

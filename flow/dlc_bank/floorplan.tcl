@@ -7,7 +7,11 @@ foreach inst $table_srams {
   set master [$inst getMaster]
   set sram_area [expr {$sram_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set cell_area [expr {[scan_cell_area] * (1 + $placement_growth)}]
+set spare_total 0.0
+foreach name $spare_regions {
+  set spare_total [expr {$spare_total + [spare_area $name]}]
+}
+set cell_area [expr {[scan_cell_area] * (1 + $placement_growth) + $spare_total}]
 set tap_cell [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[ord::dbu_to_microns [$tap_cell getWidth]] * [ord::dbu_to_microns [$tap_cell getHeight]]}]
 set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
@@ -21,8 +25,8 @@ set core_width [snap_up [expr {$core_area / $core_height}] 0.054]
 set core_height [snap_up $core_height 0.54]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2 after scan and placement, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $sram_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2 after scan and placement with %.1f um2 of spares, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $spare_total $sram_area $core_width $core_height $die_width $die_height]
 
 # lay out the rows and tracks
 initialize_floorplan -site asap7sc7p5t \
@@ -99,7 +103,9 @@ create_fence input_registers $input_registers \
 set region_ceiling $core_top
 foreach {name pattern} $region_cells {
   set cells [find_insts $pattern]
-  set area [inst_area $cells]
+  set spare_area [spare_area $name]
+  set area [expr {[inst_area $cells] * (1 + $region_growth) + $spare_area}]
+  puts [format "region: %s sized for %.1f um2 of cones with growth and %.1f um2 of spares" $name [expr {$area - $spare_area}] $spare_area]
   set height [expr {sqrt($area / $region_utilization * $region_aspect)}]
   set width [expr {$area / $region_utilization / $height}]
   set centre [lindex [pin_span [dict get $region_pins $name] y] 2]

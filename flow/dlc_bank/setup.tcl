@@ -55,7 +55,12 @@ set input_strip_utilization 0.50
 # hash and inverse-hash placement regions, found by their cells' module names
 set region_cells {set_hash *.u_set_hash.* unhash *.u_unhash.*}
 set region_pins {set_hash rec_key* unhash {drain_key* spill_region*}}
-set region_utilization 0.40
+
+# Size each region for the later hash, whose rotations cancel no term, so that
+# an output bit takes up to 13 inputs where today's take 11. The cones may then
+# need 25% more XOR area, and the spares stand in the region besides.
+set region_growth 0.25
+set region_utilization 0.45
 set region_aspect 1.5
 set region_pin_inset 8.64
 
@@ -74,6 +79,14 @@ set sync_first_stage_pattern *stage1*
 
 # placement
 set place_density 0.62
+
+# Weight the spares to XOR2, XNOR2 and buffers: 12 XOR cells and three buffers
+# a mix instance, four instances in set_hash and six in unhash. More would
+# take the outline past its goal, so the sites that the old cones free take
+# the rest of the later hash.
 set spare_regions {set_hash unhash}
-set spare_cells {NAND2x1 4 NOR2x1 4 XOR2x1 6 XNOR2x1 4 AO21x1 2 OAI21x1 2 INVx2 4 BUFx2 2}
+set spare_cells {
+  set_hash {XOR2x2 24 XNOR2x2 24 BUFx2 12 INVx2 4 NAND2x1 2 NOR2x1 2}
+  unhash {XOR2x2 36 XNOR2x2 36 BUFx2 18 INVx2 4 NAND2x1 2 NOR2x1 2}
+}
 

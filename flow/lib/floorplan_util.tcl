@@ -111,6 +111,17 @@ proc inst_area {insts} {
   return $area
 }
 
+# add up the area of a region's spare cells
+proc spare_area {name} {
+  global spare_cells
+  set area 0.0
+  foreach {cell count} [dict get $spare_cells $name] {
+    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+    set area [expr {$area + $count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
 # fence cells into a box that no other cell may enter
 proc create_fence {name insts box} {
   set block [ord::get_db_block]

@@ -17,36 +17,58 @@ global_placement -timing_driven -routability_driven -density $place_density
 # stitch the chains by location
 stitch_scan_chains $scan_chains $scan_first_port $scan_pin_edge $sync_first_stage_pattern
 
-# add spare cells in each fence, inputs tied low, for the later ECO
+# add spare cells in each fence, for the later ECO
 foreach name $spare_regions {
   set region [$block findRegion $name]
   set group [$block findGroup $name]
   set box [lindex [$region getBoundaries] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] spare_${name}_tie]
-  set low [odb::dbNet_create $block spare_${name}_low]
-  [$tie findITerm L] connect $low
-  set spares [list $tie]
-  foreach {cell count} $spare_cells {
+  set spares {}
+  foreach {cell count} [dict get $spare_cells $name] {
     for {set index 0} {$index < $count} {incr index} {
-      set spare [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_R] spare_${name}_${cell}_$index]
-      foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $low
-        }
-      }
-      lappend spares $spare
+      lappend spares [list $index [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_R] spare_${name}_${cell}_$index]]
     }
   }
-  foreach spare $spares {
+
+  # Spread the spares over the fence on a grid, kinds interleaved, so that a
+  # spare of each kind stands near every part of the cones.
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set columns [expr {int(ceil(sqrt([llength $spares] * double($width) / $height)))}]
+  set rows [expr {int(ceil([llength $spares] / double($columns)))}]
+  set index 0
+  set lows {}
+  foreach pair [lsort -integer -index 0 $spares] {
+    set spare [lindex $pair 1]
+    set x [expr {[$box xMin] + int(($index % $columns + 0.5) * $width / $columns)}]
+    set y [expr {[$box yMin] + int(($index / $columns + 0.5) * $height / $rows)}]
     $spare setLocation $x $y
+
+    # Tie the inputs low, one tie cell for every 16 neighbouring spares, to
+    # keep each tie's load within its capacitance limit.
+    if {$index % 16 == 0} {
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] spare_${name}_tie_[expr {$index / 16}]]
+      set low [odb::dbNet_create $block spare_${name}_low_[expr {$index / 16}]]
+      [$tie findITerm L] connect $low
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      $tie setDoNotTouch 1
+      $group addInst $tie
+      lappend lows $low
+    }
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
     $spare setPlacementStatus PLACED
     $spare setDoNotTouch 1
     $group addInst $spare
+    incr index
   }
-  $low setDoNotTouch 1
-  puts "spares: [llength $spares] cells in $name"
+  foreach low $lows {
+    $low setDoNotTouch 1
+  }
+  puts "spares: [llength $spares] cells and [expr {($index + 15) / 16}] tie cells in $name, on a $columns x $rows grid"
 }
 global_connect
 
