@@ -59,10 +59,11 @@ EQUIV_CELL_LIBS = $(foreach flavour,RVT LVT SLVT,\
 EQUIV_BUDGET_S ?= 3600
 
 # name the checks after the checker too
-.PHONY: eqcheck-bank eqcheck-bank-synth eqcheck-top-synth
+.PHONY: eqcheck-bank eqcheck-bank-synth eqcheck-top-synth eqcheck-bank-eco
 eqcheck-bank: equiv-bank
 eqcheck-bank-synth: equiv-bank-synth
 eqcheck-top-synth: equiv-top-synth
+eqcheck-bank-eco: build/equiv/bank_eco/result
 
 # each job: its netlist, level, sources, SRAM view, clocks and reference options
 EQUIV_NETLIST_bank = $(BANK_FLOW_NETLIST)
@@ -80,23 +81,34 @@ EQUIV_CLOCKS_dlc_top = clk,reg_clk
 EQUIV_REF_OPTIONS_dlc_bank =
 EQUIV_REF_OPTIONS_dlc_top = --blackbox dlc_bank
 
+# The ECO'd bank is proved against the patched RTL, with the patched
+# synthesis's stages as hints. A job names its own sources, synthesis folder
+# and hints where they differ from its level's.
+ECO_SRC ?= build/eco/src
+EQUIV_NETLIST_bank_eco = build/dlc_bank_eco/final.v
+EQUIV_LEVEL_bank_eco = dlc_bank
+EQUIV_JOB_SOURCES_bank_eco = $(addprefix $(ECO_SRC)/,$(BANK_SOURCES))
+EQUIV_BUILD_bank_eco = build/dlc_bank_eco
+equiv_sources = $(or $(EQUIV_JOB_SOURCES_$(1)),$(EQUIV_SOURCES_$(EQUIV_LEVEL_$(1))))
+equiv_build = $(or $(EQUIV_BUILD_$(1)),build/$(EQUIV_LEVEL_$(1)))
+
 # keep the stamps, which make would else take for intermediate files
 .PRECIOUS: build/equiv/%/stamp
 
 build/equiv/%/stamp: FORCE
-	$(call content_stamp,$(EQUIV_SOURCES_$(EQUIV_LEVEL_$*)) $(EQUIV_NETLIST_$*) tools/eqcheck_job.tcl tools/remove_ports.tcl,$(SYNTH_VERSION) $(EQUIV_VERSION) $(THREADS) $(EQUIV_BUDGET_S))
+	$(call content_stamp,$(call equiv_sources,$*) $(EQUIV_NETLIST_$*) tools/eqcheck_job.tcl tools/remove_ports.tcl,$(SYNTH_VERSION) $(EQUIV_VERSION) $(THREADS) $(EQUIV_BUDGET_S))
 
 .SECONDEXPANSION:
-build/equiv/%/result: build/equiv/%/stamp build/$$(EQUIV_LEVEL_$$*)/synth.v
+build/equiv/%/result: build/equiv/%/stamp $$(call equiv_build,$$*)/synth.v
 	@echo "equivalence: $(EQUIV_NETLIST_$*) against the RTL of $(EQUIV_LEVEL_$*)"
 	rm -rf build/equiv/$*/in $@
 	mkdir -p build/equiv/$*/in
 	$(SYNTH) ref --top $(EQUIV_LEVEL_$*) $(EQUIV_REF_OPTIONS_$(EQUIV_LEVEL_$*)) \
 	  --lib $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	  --lib $(LIBERTY_DIR)/$(EQUIV_MACRO_$(EQUIV_LEVEL_$*)).lib --remove-port scan_out \
-	  --findings build/equiv/$*/in/ref.findings -o build/equiv/$*/in/ref.v $(EQUIV_SOURCES_$(EQUIV_LEVEL_$*))
+	  --findings build/equiv/$*/in/ref.findings -o build/equiv/$*/in/ref.v $(call equiv_sources,$*)
 	tclsh tools/remove_ports.tcl $(EQUIV_NETLIST_$*) build/equiv/$*/in/net.v scan_out
-	cp -r build/$(EQUIV_LEVEL_$*)/stages build/equiv/$*/in/stages
+	cp -r $(call equiv_build,$*)/stages build/equiv/$*/in/stages
 	tclsh tools/eqcheck_job.tcl build/equiv/$*/job.yaml $(EQUIV_LEVEL_$*) $(EQUIV_CLOCKS_$(EQUIV_LEVEL_$*)) \
 	  $(THREADS) $(EQUIV_BUDGET_S) $(EQUIV_CELL_LIBS) $(LIBERTY_DIR)/$(EQUIV_MACRO_$(EQUIV_LEVEL_$*)).lib
 	cd $$(readlink -f build/equiv/$*) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
