@@ -222,3 +222,72 @@ check-constraints: $(foreach level,$(CONSTRAINT_LEVELS),build/$(level)/3_place.o
 	  if [ $$gaps -ne 0 ] || [ $$unmatched -ne 0 ]; then status=1; fi; \
 	done; \
 	exit $$status
+
+# ---- Hash ECO of the bank, on the frozen routed database
+
+# The ECO writes into its own folder and reads the frozen bank, which stays as
+# it is. The patched netlist comes from synthesis of the patched RTL.
+ECO_BANK = build/dlc_bank_eco
+ECO_BANK_MODULES = dlc_set_hash dlc_unhash
+ECO_BANK_CORNERS = slow fast typical
+FLOW_ECO_SCRIPTS = $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/report.tcl flow/dlc_bank/eco.tcl flow/dlc_bank/setup.tcl \
+  flow/dlc_bank/clock.tcl flow/dlc_bank/route.tcl
+
+.PHONY: eco-bank eco-patch-bank
+eco-patch-bank: $(ECO_BANK)/eco_patch.tcl
+eco-bank: $(ECO_BANK)/final.gds $(ECO_BANK)/final.png $(ECO_BANK)/lef_unchanged.txt \
+  $(foreach corner,$(ECO_BANK_CORNERS),$(ECO_BANK)/dlc_bank_$(corner).lib)
+
+build/dlc_bank/synth_modules.v: build/dlc_bank/synth.v
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+$(ECO_BANK)/synth_modules.v: $(ECO_BANK)/synth.v
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+# list the new cones' cells on the frozen database's nets
+$(ECO_BANK)/eco_patch.tcl: build/dlc_bank/synth_modules.v $(ECO_BANK)/synth_modules.v flow/lib/eco_patch.py
+	@echo "layout: ECO patch of dlc_bank"
+	python3 flow/lib/eco_patch.py --frozen build/dlc_bank/synth_modules.v --patched $(ECO_BANK)/synth_modules.v \
+	  --top dlc_bank --modules $(ECO_BANK_MODULES) --out $@
+
+# rebuild the cones in their regions and reroute the changed nets
+$(ECO_BANK)/5_route.odb: build/dlc_bank/final.odb build/dlc_bank/synth_modules.v $(ECO_BANK)/eco_patch.tcl \
+  $(FLOW_ECO_SCRIPTS) flow/lib/eco_patch.py $(FLOW_SDC_dlc_bank)
+	@echo "layout: hash ECO of dlc_bank"
+	$(call flow_env,dlc_bank) FLOW_RESULTS=$(ECO_BANK) FLOW_DB=build/dlc_bank/final.odb \
+	  FLOW_ECO_PATCH=$(ECO_BANK)/eco_patch.tcl FLOW_ECO_FROZEN_MODULES=build/dlc_bank/synth_modules.v \
+	  FLOW_ECO_MODULES="$(ECO_BANK_MODULES)" FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(PNR) flow/lib/eco.tcl 2>&1 | tee $(ECO_BANK)/eco.log
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+$(ECO_BANK)/final.odb: $(ECO_BANK)/5_route.odb $(FLOW_FINAL_SCRIPTS) flow/dlc_bank/setup.tcl flow/dlc_bank/route.tcl
+	@echo "layout: final database of the ECO'd dlc_bank"
+	$(call flow_env,dlc_bank) FLOW_RESULTS=$(ECO_BANK) FLOW_DB=$(ECO_BANK)/5_route.odb \
+	  $(PNR) flow/lib/final.tcl 2>&1 | tee $(ECO_BANK)/6_final.log
+
+$(ECO_BANK)/final.gds: $(ECO_BANK)/final.def flow/lib/merge_gds.py
+	@echo "layout: GDS of the ECO'd dlc_bank"
+	$(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO_BANK)/final.def \
+	  -rd lef_files="$(call gds_lefs,dlc_bank)" -rd gds_files="$(GDS_CELLS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=dlc_bank -rd gds_file=$@ \
+	  -r flow/lib/merge_gds.py 2>&1 | tee $(ECO_BANK)/final_gds.log
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+# write the views one corner a session, as for the frozen bank
+$(ECO_BANK)/dlc_bank_%.lib: $(ECO_BANK)/final.odb $(ECO_BANK)/final.spef $(FLOW_ABSTRACT_SCRIPTS) flow/dlc_bank/setup.tcl
+	@echo "layout: ECO'd bank views at the $* corner"
+	$(call flow_env,dlc_bank) FLOW_RESULTS=$(ECO_BANK) FLOW_DB=$(ECO_BANK)/final.odb FLOW_SPEF=$(ECO_BANK)/final.spef \
+	  FLOW_CORNERS=$* SDC_DRIVING_CELLS=0 \
+	  $(PNR) flow/lib/abstract.tcl 2>&1 | tee $(ECO_BANK)/abstract_$*.log
+
+$(ECO_BANK)/dlc_bank.lef: $(ECO_BANK)/dlc_bank_slow.lib
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
+# The outline, pins and abstract must not change: fail unless the LEF is the frozen one.
+$(ECO_BANK)/lef_unchanged.txt: $(ECO_BANK)/dlc_bank.lef build/dlc_bank/dlc_bank.lef
+	@if cmp -s build/dlc_bank/dlc_bank.lef $(ECO_BANK)/dlc_bank.lef; then \
+	  echo "layout: the ECO'd bank LEF equals the frozen one" | tee $@; \
+	else \
+	  diff build/dlc_bank/dlc_bank.lef $(ECO_BANK)/dlc_bank.lef | head -20; \
+	  echo "layout: the ECO'd bank LEF differs from the frozen one"; rm -f $@; exit 1; \
+	fi
