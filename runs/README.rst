@@ -129,3 +129,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      -
      - 9,071, 35,895 cells
      - ``r9_top_cells.rst``
+   * - R10
+     - dlc_bank
+     - GDS, timing and layout groups
+     - +212
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 5,276
+     - ``r10_hash_regions.rst``
