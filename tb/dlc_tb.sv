@@ -1692,9 +1692,12 @@ module dlc_tb;
     if (count < 200 || bad != 0) begin
       fail($sformatf("hash vectors: %0d read, %0d differ from the bench's hash", count, bad));
     end
-    if (bank_of(40'h00_0000_0010) != 2'd1 || set_of(40'h00_0000_0010) != 8'h41 || tag_of(40'h00_0000_0010) != 30'h0040_8010 ||
-        bank_of(40'h12_3456_789A) != 2'd1 || set_of(40'h12_3456_789A) != 8'hF6 || tag_of(40'h12_3456_789A) != 30'h10DF_F10E) begin
-      fail("the bench's hash differs from the specification's examples");
+    for (int index = 0; index < HASH_EXAMPLES; index++) begin
+      frame = HASH_EXAMPLE_FRAME[index];
+      if (bank_of(frame) != HASH_EXAMPLE_BANK[index] || set_of(frame) != HASH_EXAMPLE_SET[index] ||
+          tag_of(frame) != HASH_EXAMPLE_TAG[index]) begin
+        fail($sformatf("the bench's hash differs from the specification's example of frame %h", frame));
+      end
     end
   endtask
 

@@ -42,6 +42,13 @@ package dlc_tb_pkg;
   localparam int FLAG_ABOVE_64G = 4;
   localparam int FLAG_LATE = 5;
 
+  // set-index hash examples
+  localparam int HASH_EXAMPLES = 3;
+  localparam logic [39:0] HASH_EXAMPLE_FRAME [HASH_EXAMPLES] = '{40'h00_0000_0010, 40'h00_0001_2345, 40'h12_3456_789A};
+  localparam logic [1:0] HASH_EXAMPLE_BANK [HASH_EXAMPLES] = '{2'd1, 2'd1, 2'd1};
+  localparam logic [7:0] HASH_EXAMPLE_SET [HASH_EXAMPLES] = '{8'h41, 8'h27, 8'hF6};
+  localparam logic [29:0] HASH_EXAMPLE_TAG [HASH_EXAMPLES] = '{30'h0040_8010, 30'h041B_213D, 30'h10DF_F10E};
+
   // rotate an 18-bit half left
   function automatic logic [17:0] rotate_left(input logic [17:0] value, input int amount);
     logic [35:0] doubled;
