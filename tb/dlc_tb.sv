@@ -1666,6 +1666,15 @@ module dlc_tb;
     case_word_index = case_word_index + 1;
   endfunction
 
+  // name a case file in the folder that +cases= gives, tests/cases by default
+  function automatic string case_file(input string name);
+    string folder;
+    folder = "tests/cases/";
+    if ($value$plusargs("cases=%s", folder)) begin
+    end
+    return {folder, name};
+  endfunction
+
   // check the bench's hash against the generated vectors
   task automatic check_hash_vectors();
     logic [127:0] vectors [0:511];
@@ -1675,7 +1684,7 @@ module dlc_tb;
     for (int index = 0; index < 512; index++) begin
       vectors[index] = '1;
     end
-    $readmemh("tests/cases/hash_vectors.hex", vectors);
+    $readmemh(case_file("hash_vectors.hex"), vectors);
     count = 0;
     bad = 0;
     for (int index = 0; index < 512; index++) begin
@@ -1698,6 +1707,49 @@ module dlc_tb;
           tag_of(frame) != HASH_EXAMPLE_TAG[index]) begin
         fail($sformatf("the bench's hash differs from the specification's example of frame %h", frame));
       end
+    end
+  endtask
+
+  // record the run words of a round
+  logic order_watch = 1'b0;
+  logic [35:0] order_bases [$];
+
+  always @(posedge clk) begin
+    if (order_watch && list_valid === 1'b1 && list_ready === 1'b1 && list_data[63:62] == WORD_RUN) begin
+      order_bases.push_back(list_data[51:16]);
+    end
+  end
+
+  // Log frames 0x1000 and 0x20 alone in a round and compare their run order with
+  // the ID revision. Revision 0x01 carries the first mix, which sends 0x1000
+  // first, and revision 0x02 the second, which sends 0x20 first.
+  task automatic check_revision_order();
+    logic [31:0] id;
+    logic [35:0] first_base;
+    reg_read32(ADDR_ID, id);
+    case (id[7:0])
+      8'h01: first_base = 36'h100;
+      8'h02: first_base = 36'h2;
+      default: begin
+        fail($sformatf("ID revision %h names no set-index mix", id[7:0]));
+        return;
+      end
+    endcase
+    note($sformatf("run order of frames 0x1000 and 0x20 under revision %h", id[7:0]));
+    if (set_of(40'h1000) == set_of(40'h20) || (set_of(40'h1000) < set_of(40'h20)) != (first_base == 36'h100)) begin
+      fail($sformatf("the bench's hash puts frames 0x1000 and 0x20 in sets %h and %h, against revision %h",
+                     set_of(40'h1000), set_of(40'h20), id[7:0]));
+    end
+    order_bases.delete();
+    order_watch = 1'b1;
+    push_bundle(4'b0011, take_page(0, 40'h1000), take_page(1, 40'h20), 64'h0, 64'h0, 0);
+    wait_traffic_idle(40, 2000);
+    close_round(20000);
+    order_watch = 1'b0;
+    if (order_bases.size() != 2) begin
+      fail($sformatf("the round of frames 0x1000 and 0x20 sent %0d run words, not 2", order_bases.size()));
+    end else if (order_bases[0] != first_base) begin
+      fail($sformatf("revision %h sent the run of base %h first, expected base %h", id[7:0], order_bases[0], first_base));
     end
   endtask
 
@@ -1736,8 +1788,8 @@ module dlc_tb;
     for (int position = 0; position < 4096; position++) begin
       case_expect[position] = '1;
     end
-    $readmemh({"tests/cases/", name, "_ops.hex"}, case_operations);
-    $readmemh({"tests/cases/", name, "_expect.hex"}, case_expect);
+    $readmemh(case_file({name, "_ops.hex"}), case_operations);
+    $readmemh(case_file({name, "_expect.hex"}), case_expect);
     case_expect_count = 0;
     while (case_expect_count < 4096 && case_expect[case_expect_count] !== 64'hFFFFFFFFFFFFFFFF) begin
       case_expect_count = case_expect_count + 1;
@@ -2661,6 +2713,7 @@ module dlc_tb;
     pass_all_sources();
     close_round_finish(20000);
     reg_expect(ADDR_STATUS, 32'h000C0001, 32'hFFFFFFFF, "STATUS after the round");
+    check_revision_order();
     check_counters("end of regs");
   endtask
 
