@@ -70,6 +70,14 @@ WORD_END = 2
 
 # hash and fold
 
+# frame, bank, set and tag of the specification's examples
+HASH_EXAMPLES = [
+    (0x00_0000_0010, 1, 0x41, 0x0040_8010),
+    (0x00_0001_2345, 1, 0x27, 0x041B_213D),
+    (0x12_3456_789A, 1, 0xF6, 0x10DF_F10E),
+]
+
+
 def rotl18(value, amount):
     return ((value << amount) | (value >> (18 - amount))) & MASK18
 
@@ -779,6 +787,8 @@ def selftest():
            and len({next(iter(value)) for value in places.values()}) == 1
            and all(sum(1 for frame in group if bank_of(frame) == bank) == 4 for bank in range(4)))
     report("mix of a known key", mix(1) == mix(1) and unmix(mix(0x123456789)) == 0x123456789)
+    report("hash examples of the specification",
+           all((bank_of(frame), *set_tag(frame)) == (bank, set_index, tag) for frame, bank, set_index, tag in HASH_EXAMPLES))
 
     # sequence compare
     report("before() at the half-range edges",
