@@ -22,6 +22,7 @@ include flow/flow.mk
 include flow/handoff.mk
 -include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # the flow's last bank netlist, which flow/flow.mk may name
 BANK_FLOW_NETLIST ?= build/dlc_bank/final.v
@@ -30,6 +31,7 @@ BANK_FLOW_NETLIST ?= build/dlc_bank/final.v
 
 help:
 	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff"
+	@echo "hash ECO: eco-src eco-model-test eco-synth-bank eco-synth-top eco-bench"
 
 # ---- Synthesis
 
