@@ -118,8 +118,17 @@ The change is made as an ECO on the signed-off bank:
   frozen figures it must keep.
 
 The new hash changes which set each page uses, and so the order of run words
-and which pages can spill. The reference model and the Interface, section Page
-placement, change with it.
+and which pages can spill. The Interface, section Page placement, gives both
+mixes, and the ``ID`` revision tells you which one a part carries: 0x01 before
+the ECO and 0x02 after it. Software that depends on the order of run words
+across sets must read the revision.
+
+The RTL, model and bench changes are the patch ``eco/hash_eco.patch``.
+``make eco-src`` applies it to a copy in ``build/eco/src`` and regenerates the
+test inputs there, ``make eco-synth-bank`` and ``make eco-synth-top`` synthesize
+the changed levels into ``build/dlc_bank_eco`` and ``build/dlc_top_eco``, and
+``make eco-bench`` runs the testbench on the changed RTL. ``eco/README.rst``
+lists the targets.
 
 
 Hand-off

@@ -374,9 +374,9 @@ them to predict the order of run words and which pages can spill.
 
    x  = frame[39:4],  L = x[35:18],  R = x[17:0]
    rotl(v, n) is an 18-bit left rotate
-   R1 = R  ^ rotl(L, 5)  ^ rotl(L, 12)
-   L1 = L  ^ rotl(R1, 3) ^ rotl(R1, 10)
-   R2 = R1 ^ rotl(L1, 7) ^ rotl(L1, 14)
+   R1 = R  ^ rotl(L, r1)  ^ rotl(L, r2)
+   L1 = L  ^ rotl(R1, r3) ^ rotl(R1, r4)
+   R2 = R1 ^ rotl(L1, r5) ^ rotl(L1, r6)
    y  = {L1, R2}                                          36 bits
 
    set    = y[7:0]
@@ -384,24 +384,42 @@ them to predict the order of run words and which pages can spill.
    region = frame[39:9]                                   2 MB region
    below 64 GB when frame[39:24] == 0, region index = frame[23:9]
 
+The rotations depend on the part, which you can tell by the revision field of
+``ID`` (bits 7:0). The hash ECO changed only the rotations.
+
+========  ======  ======  ======  ======  ======  ======
+Revision  r1      r2      r3      r4      r5      r6
+========  ======  ======  ======  ======  ======  ======
+0x01      5       12      3       10      7       14
+0x02      4       11      6       15      2       9
+========  ======  ======  ======  ======  ======  ======
+
 Bank 0 is ``u_bank_sw``, 1 ``u_bank_se``, 2 ``u_bank_nw`` and 3 ``u_bank_ne``.
 The mix is invertible, and bank, set and tag together identify the frame. The
 set depends only on frame bits 39:4, so the 16 pages of an aligned 64 KB group
 share one set index. They spread over the four banks, four pages in each, one
 for each value of frame bits 3:2.
 
-These values are computed from the definitions above.
+These values are computed from the definitions above. The bank does not
+depend on the revision.
 
-================  ====  ====  ============
-Frame             Bank  Set   Tag
-================  ====  ====  ============
-0x00_0000_0000    0     0x00  0x0000_0000
-0x00_0000_0001    1     0x00  0x0000_0000
-0x00_0000_0010    1     0x41  0x0040_8010
-0x00_0001_2345    1     0x27  0x041B_213D
-0x12_3456_789A    1     0xF6  0x10DF_F10E
-0xFF_FFFF_FFFF    0     0xFF  0x3FFF_FFFF
-================  ====  ====  ============
+================  ====  ==========  ============  ==========  ============
+Frame             Bank  Set, 0x01   Tag, 0x01     Set, 0x02   Tag, 0x02
+================  ====  ==========  ============  ==========  ============
+0x00_0000_0000    0     0x00        0x0000_0000   0x00        0x0000_0000
+0x00_0000_0001    1     0x00        0x0000_0000   0x00        0x0000_0000
+0x00_0000_0010    1     0x41        0x0040_8010   0x41        0x0804_0A04
+0x00_0000_0020    2     0x82        0x0081_0020   0x83        0x1008_0408
+0x00_0000_1000    1     0x01        0x0080_1104   0xA0        0x0402_0504
+0x00_0001_2345    1     0x27        0x041B_213D   0x6D        0x28F4_7281
+0x12_3456_789A    1     0xF6        0x10DF_F10E   0x82        0x026E_68D6
+0xFF_FFFF_FFFF    0     0xFF        0x3FFF_FFFF   0xFF        0x3FFF_FFFF
+================  ====  ==========  ============  ==========  ============
+
+Because the run words of a round follow the set index, the two revisions send
+the same round in a different order. A round that logs only frames 0x20 and
+0x1000 sends the run of 0x1000 first on revision 0x01 and the run of 0x20
+first on revision 0x02.
 
 Tables and spills
 -----------------
@@ -545,8 +563,10 @@ is ignored. Bits not listed read as zero and are ignored on write.
    * - 0x00
      - ``ID``
      - RO
-     - 0x444C_4301
-     - constant
+     - 0x444C_43\ *rr*
+     - [31:8] 0x444C43. [7:0] revision *rr*, 0x01 before the hash ECO and
+       0x02 after it. The revision names the set-index mix (section Page
+       placement).
    * - 0x01
      - ``STATUS``
      - RO

@@ -755,3 +755,56 @@ flop and SRAM clock pin over both levels at up to 428 ps at SS with 33.1 ps
 of skew, so the top balances to the banks' internal arrival at about 400 ps
 rather than the planned 500 ps. The merge settled near the staging SRAMs that
 it writes, not at the east channel's height, since its logic is not fenced.
+
+Hash ECO
+========
+
+After trace analysis the set-index mix is replaced on the signed-off design.
+The new mix keeps the structure, split and latency of the first. It runs three
+XOR-rotate rounds on the two 18-bit halves of frame bits 39:4 (``L`` from key
+bits 37:20, ``R`` from key bits 19:2), takes the set index from ``R2[7:0]``
+and the tag from ``{L1, R2[17:8], key[1:0]}``. Only the rotations change, with
+``rotl`` an 18-bit left rotation:
+
+.. code-block:: text
+
+   R1 = R  ^ rotl(L, 4)  ^ rotl(L, 11)
+   L1 = L  ^ rotl(R1, 6) ^ rotl(R1, 15)
+   R2 = R1 ^ rotl(L1, 2) ^ rotl(L1, 9)
+
+Each round changes one half by a function of the other, so the inverse undoes
+the rounds in reverse order with the same rotations, and bank, set and tag
+still identify the frame. The bank select fold, the 64 KB group property and
+the ports of ``dlc_set_hash`` and ``dlc_unhash`` do not change. The mix stays
+in the four lanes of ``dlc_bank_in`` at E4. The inverse has six instances,
+four in ``dlc_drain`` and one in each table pipeline, where it rebuilds the
+region of a spill. All six must take the new rotations. A table pipeline with
+the old inverse would turn region 0x91 of frame 0x1_2345 into a region above
+64 GB and drop it.
+
+These examples are computed from the new mix with the reference model. The
+set index of every other frame changes in the same way, so the order of run
+words in a round differs between the parts.
+
+================  ====  =========  ==========  ============
+Frame             Bank  Old set    New set     New tag
+================  ====  =========  ==========  ============
+0x00_0000_0010    1     0x41       0x41        0x0804_0A04
+0x00_0000_0020    2     0x82       0x83        0x1008_0408
+0x00_0000_1000    1     0x01       0xA0        0x0402_0504
+0x00_0001_2345    1     0x27       0x6D        0x28F4_7281
+0x12_3456_789A    1     0xF6       0x82        0x026E_68D6
+================  ====  =========  ==========  ============
+
+Software tells the parts apart by the revision field of ``ID``. Revision 0x01
+carries the first mix and revision 0x02 the new one. The revision is built
+from tie cells, so the top's ECO changes only those cells.
+
+The frozen RTL and scripts stay as they are, so that ``make`` still rebuilds
+the frozen database. The RTL, model, bench and test changes are one patch,
+``eco/hash_eco.patch``, which ``make`` applies to a copy of the sources before
+it synthesizes and simulates the changed design (``eco/README.rst``). The
+layout ECO replaces the cells of the mix and its inverse inside their fences
+and keeps the outline, pins and abstract. Each changed level has its own
+sign-off configuration, ``signoff/dlc_bank_eco.toml`` and
+``signoff/dlc_top_eco.toml``, with the locked limits of the frozen level.

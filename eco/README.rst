@@ -1,0 +1,78 @@
+Hash ECO
+========
+
+The set-index hash ECO replaces the rotations of the bank's mix and its
+inverse and raises the ``ID`` revision from 0x01 to 0x02 (Plan, section Hash
+ECO). The frozen sources are never edited for it. Every source change is in
+``hash_eco.patch``, a unified diff against the frozen files, and ``make``
+applies it to a copy in ``build/eco/src``.
+
+==============================  ==================================================
+File                            Change
+==============================  ==================================================
+``rtl/bank/dlc_set_hash.sv``    rotations of the mix
+``rtl/bank/dlc_unhash.sv``      rotations of the inverse
+``rtl/top/dlc_regs.sv``         ``ID`` revision 0x02
+``model/dlc_model.py``          mix, inverse, ``ID`` value and the hash examples
+``tb/dlc_tb_pkg.sv``            mix, inverse, ``ID`` value and the hash examples
+==============================  ==================================================
+
+The directed cases and hash vectors in ``tests/cases`` are generated files, so
+they are not in the patch. ``make`` runs the generator of the patched copy,
+which reads the patched model, and writes them again in the copy.
+
+Targets
+-------
+
+==========================  ======================================================================
+Target                      Result
+==========================  ======================================================================
+``make eco-src``            ``build/eco/src``: copies of ``rtl``, ``tb``, ``model``, ``tests``,
+                            ``sdc`` and ``macros``, patched, with the cases regenerated. It
+                            fails if the patch does not apply without fuzz.
+``make eco-check-patch``    a dry run of the patch on the frozen sources
+``make eco-model-test``     the patched model's self-tests, the cases checked against their
+                            generator and replayed, and the hash of the example frames
+``make eco-synth-bank``     ``build/dlc_bank_eco/synth.v``, the patched bank, with the frozen
+                            synthesis script and constraints
+``make eco-synth-top``      ``build/dlc_top_eco/synth.v``, the patched top, the banks as black
+                            boxes
+``make eco-bench``          every bench run of ``designs/dlc_top_eco.json`` in the simulator,
+                            logs in ``build/eco/bench/eco``
+==========================  ======================================================================
+
+``ECO_BENCH_ONLY=regs`` narrows ``eco-bench`` to the runs whose plusargs
+contain the text, and ``eco-bench-frozen`` runs the same on the frozen design.
+
+The layout ECO starts from the frozen bank's routed database and takes
+``build/dlc_bank_eco/synth.v`` as the netlist of the new mix. Its results are
+expected in ``build/dlc_bank_eco`` and ``build/dlc_top_eco`` under the frozen
+flow's names (``final.def``, ``final.gds``, ``dlc_bank.lef`` and
+``dlc_bank_slow.lib``, ``dlc_bank_fast.lib``, ``dlc_bank_typical.lib``).
+
+Sign-off
+--------
+
+``signoff/dlc_bank_eco.toml`` and ``signoff/dlc_top_eco.toml`` include the
+frozen levels' locked limits and read the patched copy through
+``designs/dlc_bank_eco.json`` and ``designs/dlc_top_eco.json``. Each bench run
+there gets ``+cases=build/eco/src/tests/cases/``, so the bench reads the
+regenerated cases. Run ``make eco-src`` first::
+
+   make eco-src
+   signoff run signoff/dlc_bank_eco.toml --only lock,design,bench --out build/so_eco_b
+
+The ``[frozen]`` table of each configuration is still a comment. Its
+exceptions are the names of the fences' cells and fillers at the bank and of
+the revision's tie cells at the top, as the first layout ECO prints them.
+
+Changing the patch
+------------------
+
+Edit the files in a copy of the frozen sources and write the diff again from
+the repository root, with paths that start ``a/`` and ``b/``, for example::
+
+   diff -u a/rtl/bank/dlc_set_hash.sv b/rtl/bank/dlc_set_hash.sv >> eco/hash_eco.patch
+
+A change to a frozen file that the patch touches can stop it from applying.
+``make eco-check-patch`` shows this at once.
