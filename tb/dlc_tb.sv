@@ -2258,6 +2258,58 @@ module dlc_tb;
     wait_traffic_idle(20, 4000);
   endtask
 
+  // Spill a page from a full odd set of each bank in the cycle in which the even pipeline
+  // of that bank looks up a page of the same region that does not spill. The odd spill
+  // must not be taken for a repeat of the even lookup, which names no spilled region.
+  task automatic check_spill_beside_lookup();
+    logic [7:0] odd_set;
+    logic [7:0] even_set;
+    logic [39:0] spill_frame;
+    logic [39:0] even_frame;
+    logic [39:0] frame;
+    logic [63:0] records [0:3];
+    logic [15:0] round_number;
+    bit used [bit [14:0]];
+    bit taken [bit [7:0]];
+    round_number = model_newest[0];
+    note($sformatf("odd spills beside even lookups of the same region, round %0d", round_number));
+    for (int bank = 0; bank < 4; bank++) begin
+      odd_set = free_set(2'(bank), 1'b1, taken);
+      spill_frame = page_in_new_region(2'(bank), odd_set, used);
+
+      // find a page of the same region and bank in an even set with a free way
+      even_frame = 40'hFF_FFFF_FFFF;
+      for (int page = 0; page < 512; page++) begin
+        frame = {spill_frame[39:9], 9'(page)};
+        even_set = set_of(frame);
+        if (bank_of(frame) == 2'(bank) && !even_set[0] && set_load(round_number, 2'(bank), even_set) < 4) begin
+          even_frame = frame;
+          break;
+        end
+      end
+      if (even_frame == 40'hFF_FFFF_FFFF) begin
+        fail($sformatf("no even-set page of bank %0d in region %h", bank, spill_frame[23:9]));
+        continue;
+      end
+
+      // fill the odd set from other regions
+      for (int lane = 0; lane < 4; lane++) begin
+        frame = page_in_new_region(2'(bank), odd_set, used);
+        records[lane] = take_page(lane, frame);
+        required_run_page[{round_number, frame}] = 1'b1;
+      end
+      push_bundle(4'b1111, records[0], records[1], records[2], records[3], 0);
+      wait_traffic_idle(20, 4000);
+
+      // send both pages in one cycle
+      push_bundle(4'b0011, take_page(0, even_frame), take_page(1, spill_frame), 64'h0, 64'h0, 0);
+      required_run_page[{round_number, even_frame}] = 1'b1;
+      forbidden_run_page[{round_number, spill_frame}] = 1'b1;
+      required_region[{round_number, spill_frame[23:9]}] = 1'b1;
+      wait_traffic_idle(20, 4000);
+    end
+  endtask
+
   // Spill one region as the last spill of a bank in a round, and again as that bank's
   // first spill two rounds later in the same slot. Both filters must have forgotten it
   // at completion, so the region word comes out in both rounds.
@@ -2307,6 +2359,7 @@ module dlc_tb;
     play_case("spill");
     check_counters("after the spill case");
     check_spill_crowd();
+    check_spill_beside_lookup();
     close_round(20000);
     check_filters_cleared();
 
