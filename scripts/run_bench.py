@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist_models import CheckError, write_cell_models  # noqa: E402
 
 PERIOD_NS = 1.25
+KIT_CELLS = {"ICGx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"}
 
 
 def progress(text):
@@ -24,10 +25,10 @@ def file_list(design, folder):
     missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
     if missing:
         raise CheckError(f"{len(missing)} files of the description are missing, first {missing[0]}")
-    models = write_cell_models({"ICGx1_ASAP7_75t_R"}, os.path.join(folder, "models"))
+    models = write_cell_models(KIT_CELLS, os.path.join(folder, "models"))
     macros = ["macros/fakeregfile_128x64.v", "macros/fakeram_256x64.v"]
     files = design["files"] + [path for path in macros if path not in design["bench"]["files"]]
-    files += [models[1]] + design["bench"]["files"]
+    files += models + design["bench"]["files"]
     path = os.path.join(folder, "files.f")
     with open(path, "w") as handle:
         handle.write("\n".join(os.path.abspath(name) for name in files) + "\n")
