@@ -99,3 +99,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 52,822 with bank outlines
      - ``r6_signoff.rst``
+   * - H1
+     - dlc_bank, dlc_top
+     - bench on the hash ECO's patched sources
+     - mutant 95 survived, then caught
+     -
+     -
+     -
+     -
+     - 24,031 cells (bank synthesis)
+     - ``h1_hash_eco_source.rst``
