@@ -1718,6 +1718,15 @@ module dlc_tb;
     case_word_index = case_word_index + 1;
   endfunction
 
+  // name a case file in the folder that +cases= gives, tests/cases by default
+  function automatic string case_file(input string name);
+    string folder;
+    folder = "tests/cases/";
+    if ($value$plusargs("cases=%s", folder)) begin
+    end
+    return {folder, name};
+  endfunction
+
   // check the bench's hash against the generated vectors
   task automatic check_hash_vectors();
     logic [127:0] vectors [0:511];
@@ -1727,7 +1736,7 @@ module dlc_tb;
     for (int index = 0; index < 512; index++) begin
       vectors[index] = '1;
     end
-    $readmemh("tests/cases/hash_vectors.hex", vectors);
+    $readmemh(case_file("hash_vectors.hex"), vectors);
     count = 0;
     bad = 0;
     for (int index = 0; index < 512; index++) begin
@@ -1744,9 +1753,55 @@ module dlc_tb;
     if (count < 200 || bad != 0) begin
       fail($sformatf("hash vectors: %0d read, %0d differ from the bench's hash", count, bad));
     end
-    if (bank_of(40'h00_0000_0010) != 2'd1 || set_of(40'h00_0000_0010) != 8'h41 || tag_of(40'h00_0000_0010) != 30'h0040_8010 ||
-        bank_of(40'h12_3456_789A) != 2'd1 || set_of(40'h12_3456_789A) != 8'hF6 || tag_of(40'h12_3456_789A) != 30'h10DF_F10E) begin
-      fail("the bench's hash differs from the specification's examples");
+    for (int index = 0; index < HASH_EXAMPLES; index++) begin
+      frame = HASH_EXAMPLE_FRAME[index];
+      if (bank_of(frame) != HASH_EXAMPLE_BANK[index] || set_of(frame) != HASH_EXAMPLE_SET[index] ||
+          tag_of(frame) != HASH_EXAMPLE_TAG[index]) begin
+        fail($sformatf("the bench's hash differs from the specification's example of frame %h", frame));
+      end
+    end
+  endtask
+
+  // record the run words of a round
+  logic order_watch = 1'b0;
+  logic [35:0] order_bases [$];
+
+  always @(posedge clk) begin
+    if (order_watch && list_valid === 1'b1 && list_ready === 1'b1 && list_data[63:62] == WORD_RUN) begin
+      order_bases.push_back(list_data[51:16]);
+    end
+  end
+
+  // Log frames 0x1000 and 0x20 alone in a round and compare their run order with
+  // the ID revision. Revision 0x01 carries the first mix, which sends 0x1000
+  // first, and revision 0x02 the second, which sends 0x20 first.
+  task automatic check_revision_order();
+    logic [31:0] id;
+    logic [35:0] first_base;
+    reg_read32(ADDR_ID, id);
+    case (id[7:0])
+      8'h01: first_base = 36'h100;
+      8'h02: first_base = 36'h2;
+      default: begin
+        fail($sformatf("ID revision %h names no set-index mix", id[7:0]));
+        return;
+      end
+    endcase
+    note($sformatf("run order of frames 0x1000 and 0x20 under revision %h", id[7:0]));
+    if (set_of(40'h1000) == set_of(40'h20) || (set_of(40'h1000) < set_of(40'h20)) != (first_base == 36'h100)) begin
+      fail($sformatf("the bench's hash puts frames 0x1000 and 0x20 in sets %h and %h, against revision %h",
+                     set_of(40'h1000), set_of(40'h20), id[7:0]));
+    end
+    order_bases.delete();
+    order_watch = 1'b1;
+    push_bundle(4'b0011, take_page(0, 40'h1000), take_page(1, 40'h20), 64'h0, 64'h0, 0);
+    wait_traffic_idle(40, 2000);
+    close_round(20000);
+    order_watch = 1'b0;
+    if (order_bases.size() != 2) begin
+      fail($sformatf("the round of frames 0x1000 and 0x20 sent %0d run words, not 2", order_bases.size()));
+    end else if (order_bases[0] != first_base) begin
+      fail($sformatf("revision %h sent the run of base %h first, expected base %h", id[7:0], order_bases[0], first_base));
     end
   endtask
 
@@ -1785,8 +1840,8 @@ module dlc_tb;
     for (int position = 0; position < 4096; position++) begin
       case_expect[position] = '1;
     end
-    $readmemh({"tests/cases/", name, "_ops.hex"}, case_operations);
-    $readmemh({"tests/cases/", name, "_expect.hex"}, case_expect);
+    $readmemh(case_file({name, "_ops.hex"}), case_operations);
+    $readmemh(case_file({name, "_expect.hex"}), case_expect);
     case_expect_count = 0;
     while (case_expect_count < 4096 && case_expect[case_expect_count] !== 64'hFFFFFFFFFFFFFFFF) begin
       case_expect_count = case_expect_count + 1;
@@ -2255,6 +2310,58 @@ module dlc_tb;
     wait_traffic_idle(20, 4000);
   endtask
 
+  // Spill a page from a full odd set of each bank in the cycle in which the even pipeline
+  // of that bank looks up a page of the same region that does not spill. The odd spill
+  // must not be taken for a repeat of the even lookup, which names no spilled region.
+  task automatic check_spill_beside_lookup();
+    logic [7:0] odd_set;
+    logic [7:0] even_set;
+    logic [39:0] spill_frame;
+    logic [39:0] even_frame;
+    logic [39:0] frame;
+    logic [63:0] records [0:3];
+    logic [15:0] round_number;
+    bit used [bit [14:0]];
+    bit taken [bit [7:0]];
+    round_number = model_newest[0];
+    note($sformatf("odd spills beside even lookups of the same region, round %0d", round_number));
+    for (int bank = 0; bank < 4; bank++) begin
+      odd_set = free_set(2'(bank), 1'b1, taken);
+      spill_frame = page_in_new_region(2'(bank), odd_set, used);
+
+      // find a page of the same region and bank in an even set with a free way
+      even_frame = 40'hFF_FFFF_FFFF;
+      for (int page = 0; page < 512; page++) begin
+        frame = {spill_frame[39:9], 9'(page)};
+        even_set = set_of(frame);
+        if (bank_of(frame) == 2'(bank) && !even_set[0] && set_load(round_number, 2'(bank), even_set) < 4) begin
+          even_frame = frame;
+          break;
+        end
+      end
+      if (even_frame == 40'hFF_FFFF_FFFF) begin
+        fail($sformatf("no even-set page of bank %0d in region %h", bank, spill_frame[23:9]));
+        continue;
+      end
+
+      // fill the odd set from other regions
+      for (int lane = 0; lane < 4; lane++) begin
+        frame = page_in_new_region(2'(bank), odd_set, used);
+        records[lane] = take_page(lane, frame);
+        required_run_page[{round_number, frame}] = 1'b1;
+      end
+      push_bundle(4'b1111, records[0], records[1], records[2], records[3], 0);
+      wait_traffic_idle(20, 4000);
+
+      // send both pages in one cycle
+      push_bundle(4'b0011, take_page(0, even_frame), take_page(1, spill_frame), 64'h0, 64'h0, 0);
+      required_run_page[{round_number, even_frame}] = 1'b1;
+      forbidden_run_page[{round_number, spill_frame}] = 1'b1;
+      required_region[{round_number, spill_frame[23:9]}] = 1'b1;
+      wait_traffic_idle(20, 4000);
+    end
+  endtask
+
   // Spill one region as the last spill of a bank in a round, and again as that bank's
   // first spill two rounds later in the same slot. Both filters must have forgotten it
   // at completion, so the region word comes out in both rounds.
@@ -2403,6 +2510,7 @@ module dlc_tb;
     play_case("spill");
     check_counters("after the spill case");
     check_spill_crowd();
+    check_spill_beside_lookup();
     close_round(20000);
     check_filters_cleared();
     for (int slot = 0; slot < 2; slot++) begin
@@ -2846,6 +2954,7 @@ module dlc_tb;
     pass_all_sources();
     close_round_finish(20000);
     reg_expect(ADDR_STATUS, 32'h000C0001, 32'hFFFFFFFF, "STATUS after the round");
+    check_revision_order();
     check_counters("end of regs");
   endtask
 
