@@ -20,6 +20,7 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk

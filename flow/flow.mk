@@ -166,7 +166,7 @@ build/dlc_bank/dlc_bank.lef: build/dlc_bank/dlc_bank_slow.lib
 # ---- Pictures, drawn from the DEF
 
 picture_lefs = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(if $(filter dlc_top,$(1)),$(CURDIR)/build/dlc_bank/dlc_bank.lef)
+  $(if $(filter dlc_top%,$(1)),$(CURDIR)/build/dlc_bank/dlc_bank.lef)
 
 build/%/floorplan.png: build/%/2_floorplan.odb flow/lib/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/2_floorplan.def \

@@ -28,7 +28,7 @@ instance routed at 54.1% utilization, past the 52% +- 2 target, so the spares
 were cut back and their area now counts in the outline.
 
 ==========================================  ==============  ==============
-Figure                                      R6              R7
+Figure                                      R6              R10
 ==========================================  ==============  ==============
 Bank outline, um                            105.25 x 98.28  105.52 x 98.28
 Die area, goal at most 10,400 um2           10,344 um2      10,370 um2

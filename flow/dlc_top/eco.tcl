@@ -1,6 +1,7 @@
 # Top ECO settings
 
-# The top takes the ECO'd bank through its unchanged abstract, so nothing at
-# the top is placed anew; flat timing is rerun over both levels.
-set eco_bank_views {dlc_bank.lef dlc_bank_slow.lib dlc_bank_fast.lib}
-set eco_rerun_flat_timing 1
+# The ECO'd bank keeps its outline, pins and abstract, so nothing at the top
+# is placed anew. Only the revision field of ID changes, in its tie cells.
+set revision_tie_pattern *u_revision_bit_*
+set revision_bits 8
+set eco_revision 0x02
