@@ -12,14 +12,19 @@ source flow/lib/read_design.tcl
 set block [ord::get_db_block]
 set report [open $results_dir/eco_cells.rpt w]
 
-# Change the revision in place. Each bit is one tie cell, and high and low
-# tie cells share one footprint, so a bit changes by a swap of the master and
-# a new connection of its net to the other cell's output pin.
+# Change the revision in place. Each bit is one tie cell, and the high and
+# low tie cells share one footprint, but their output pins differ in name, so
+# a master swap is refused: the cell is made again under its own name, in its
+# own place and orientation, and its net joins the other output pin.
 set tie_pins {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
 set ties [find_insts $revision_tie_pattern]
 if {[llength $ties] != $revision_bits} {
   error "eco: [llength $ties] revision tie cells match $revision_tie_pattern, not $revision_bits"
 }
+# let the global router follow the changes from here on
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+global_route -start_incremental
+
 set changed_nets {}
 foreach inst $ties {
   if {![regexp {(\d+)[^0-9]*$} [$inst getName] -> bit]} {
@@ -36,18 +41,28 @@ foreach inst $ties {
   }
   set iterm [$inst findITerm [dict get $tie_pins $master]]
   set net [$iterm getNet]
-  $iterm disconnect
-  if {![$inst swapMaster [[ord::get_db] findMaster $wanted]]} {
-    error "eco: could not swap [$inst getName] to $wanted"
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orientation [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $wanted] $name]
+  if {$inst eq "NULL"} {
+    error "eco: could not make $name as $wanted"
   }
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
   [$inst findITerm [dict get $tie_pins $wanted]] connect $net
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
   lappend changed_nets $net
 }
 puts $report "cells changed in place: [llength $changed_nets], cells added: 0, cells removed: 0"
 
 # route only the changed nets again
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-global_route -start_incremental
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
