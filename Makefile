@@ -103,11 +103,14 @@ ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 # Rebuild both levels to GDS, run the sign-off command on the bank and then on
 # the top, which needs the bank's passing run, and run the project's checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final-bank abstract-bank final-top
 	@status=0; \
-	signoff run signoff/dlc_bank.toml || status=1; \
-	signoff run signoff/dlc_top.toml || status=1; \
+	signoff run signoff/dlc_bank.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dlc_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
