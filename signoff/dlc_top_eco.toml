@@ -7,13 +7,13 @@ synth = "build/dlc_top_eco/synth.v"
 def = "build/dlc_top_eco/final.def"
 gds = "build/dlc_top_eco/final.gds"
 
-# The top's ECO changes only the tie cells of the ID revision, and takes the
-# changed banks, whose outline, pins and abstract stay as they were.
-# [frozen]
-# start = "build/dlc_top/final.def"
-# keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# except = []
-# reason = "the revision's tie cells are swapped in place"
+# The top's ECO changes only the tie cells of the ID revision, in place, and
+# takes the ECO'd banks, whose outline, pins and abstract stay as they were.
+[frozen]
+start = "build/dlc_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.u_revision_bit_*"]
+reason = "the revision field of ID changes from 0x01 to 0x02, so the tie cells of bits 0 and 1 are made again as the other master in their own places"
 
 [[mode]]
 name = "func"
