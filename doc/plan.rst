@@ -277,9 +277,11 @@ side beside the bank. All pins stand on the bank's spine-facing edge.
 
 A bank sends a drain word only with a drain credit (8 at reset) and a spill
 only with a spill credit (6 at reset, since a spill credit takes six
-cycles from the bank's send to its reuse). That makes 271 pins. On 86 um of pin edge
-over two layers (M4 and M6) they need a pitch of about 0.63 um, about 13 M4 or
-10 M6 tracks per pin.
+cycles from the bank's send to its reuse). That makes 271 pins. They stand in
+the upper 40% of the pin edge (section Sizes), 39.3 um of a 98.28 um edge, on
+M4 and M6. In the bank's abstract 157 pins are on M4 and 114 on M6 (run R8),
+which gives each pin about 5 tracks of its own layer. The placer keeps at least
+two tracks between neighbours.
 
 
 Latency
@@ -366,19 +368,22 @@ Memories
      - Use
    * - ``fakeregfile_128x64``
      - 16
-     - 8.36 x 33.6 um, 275 um2
+     - 8.36 x 33.6 um, 280.9 um2
      - 1R1W
      - set tables, four per bank, 64-bit write mask
    * - ``fakeram_256x64``
      - 4
-     - 16.72 x 42.0 um, 688 um2
+     - 16.72 x 42.0 um, 702.2 um2
      - 1RW
      - region bitmap, no mask, read-modify-write
    * - ``fakeram_256x64``
      - 2
-     - 16.72 x 42.0 um, 688 um2
+     - 16.72 x 42.0 um, 702.2 um2
      - 1RW
      - run-word staging, ping-pong
+
+The outline areas come from the macros' LEF and size the floorplan. Synthesis
+counts the smaller Liberty areas, 275.2 um2 and 688.0 um2.
 
 Both macros have their signal and supply pins on the left edge, on M4. Their
 Liberty views are typical only, with a clock-to-output of 218 ps and a setup
@@ -467,17 +472,18 @@ Floorplan
    +--------+-----------+--------+
    clk (SW corner)   register and test pins (south)
 
-The die is a rectangle, about 285 um by 198 um. A spine 80 um wide runs
-north to south in the middle and holds all top-level logic and the top's six
-SRAMs. The banks stand in two columns on either side: southwest and northwest
-on the west, southeast and northeast on the east. The two banks of a column are
-separated by a plain channel 10 um wide. The east banks are mirrored, so every
-bank's pin edge faces the spine. A margin of 6 um runs round the die for the
-pins and the clock entry.
+The die is a rectangle of about 303 um by 220 um, derived from the bank's
+outline in section Sizes. A spine 80 um wide runs north to south in the middle
+and holds all top-level logic and the top's six SRAMs. The banks stand in two
+columns on either side: southwest and northwest on the west, southeast and
+northeast on the east. The two banks of a column are separated by a plain
+channel 10.8 um wide. The east banks are mirrored about the vertical axis, so
+every bank's pin edge faces the spine. A margin of 6 um runs round the die for
+the pins and the clock entry.
 
 Data flows from north to south and then east. The ingest registers, round
 tag and watermarks sit at the north end of the spine, under the ingest pins.
-Each side of the spine has a band about 18 um wide beside the banks' pins,
+Each side of the spine has a band 17.3 um wide beside the banks' pins,
 which holds the crossbar registers and the other top-side registers of the bank
 ports. The four bitmap SRAMs stand in the middle of the spine, where the spills of all
 four banks meet, as two columns of two with their pins facing the spine's
@@ -493,8 +499,8 @@ synchronizers and the test pins sit at the south end of the spine.
 
 Inside a bank, the input registers and the combining buffer sit along the pin
 edge. The table SRAMs stand in two columns of two at the far edge, mirrored so
-that their pins face the logic, with 10 um of channel in front of each column
-for hold buffers. The hash and inverse-hash cones have placement regions of
+that their pins face the logic, with 10.8 um of channel in front of each
+column for hold buffers. The hash and inverse-hash cones have placement regions of
 their own, with spare cells, for the later change of the hash.
 
 Pins
@@ -535,65 +541,42 @@ Sizes
 Bank
 ----
 
-=================================================  ==============
-Item                                               Value
-=================================================  ==============
-Cells, 24,000 at about 0.13 um2                    3,100 um2
-SRAMs, 4 x 275 um2                                 1,100 um2
-Core at 52%, 4,200 / 0.52                          8,080 um2
-Core chosen, 94.5 x 86.0 um                        8,127 um2, 51.7%
-Outline with a 1 um ring, 96.5 x 88.0 um           8,492 um2
-=================================================  ==============
+The bank's outline follows from its cells, its SRAMs and the 52% utilization
+target. The floorplan step computes it in the order of the table and prints
+the result. The cell area is that of the synthesized netlist with every flop
+counted as its scan twin, grown by 7% for what placement, the clock tree and
+hold repair add later. Placement adds about 4% and the tree and repair about
+5% more, so 7% keeps both the placed and the routed utilization within two
+points of the target. The hash regions' spares and the tap cells count as
+cells. The core is then shaped to a height of 0.93 times its width and rounded
+up to whole pairs of rows and whole sites.
 
-The SRAM band at the far edge takes 2 x 8.36 um of SRAM and 2 x 10 um of
-channel, about 37 um, and leaves about 57 um of the core's width for the
-logic. The two SRAMs of a column are 67.2 um tall and fit the 86 um core
-height with room between them.
+=====================================================  =========================
+Item                                                   Value (run R10)
+=====================================================  =========================
+Cells after scan, frozen netlist                       3,693 um2
+Cells with 7% growth                                   3,952 um2
+Spares of the hash regions, 9.2 + 13.4 um2             22.6 um2
+Table SRAMs, 4 x 280.9 um2                             1,123.6 um2
+Tap cells, about 2,180                                 63.6 um2
+Core at 52%, 5,162 / 0.52                              9,926 um2
+Core, rounded to rows and sites                        103.36 x 96.12 um
+Outline with a ring of 1.08 um (four rows)             105.52 x 98.28 um
+Outline area, goal at most 10,400 um2                  10,370 um2
+Utilization placed, routed                             50.9%, 53.6%
+=====================================================  =========================
 
-Top
----
+Across the core's width, the SRAM band at the far edge takes a 1.08 um gap,
+two columns of 8.36 um and a 10.8 um channel in front of each, 39.4 um in all,
+and leaves about 64 um for the logic. The two SRAMs of a column and the
+2.16 um gap between them are 69.4 um tall, centred in the 96.12 um core
+height.
 
-The top is planned at 36,000 cells, the synthesized count of its RTL (35,895
-cells in run R7) rounded up to the next thousand. The first estimate of
-16,000 did not count the queues that the bitmap and the merge need for four
-banks at once. The bitmap judges the heads of four spill queues against a
-16-entry filter per slot in every cycle, and combines spills in four
-read-modify-write queues of 64-bit words. The merge keeps an 8-entry drain
-FIFO of 42-bit words per bank, one for each drain credit.
+The pins use the upper 40% of the pin edge, from 57.0 um to 96.3 um above the
+bank's lower edge. Section Spine and die shows why. The six pin groups share
+the band by pin count, from the lanes at the top to the test pins at the
+bottom.
 
-The table gives each unit's cells from a synthesis that keeps every module
-(``make synth-top-by-module``, run R9). Optimization stops at each module
-border there, so its total is 618 cells above the flat count. Each unit's
-figures are its own standard cells.
-
-=================  ======  ======  ===
-Unit               Cells   Flops   Area um2
-=================  ======  ======  ==========
-``dlc_bitmap``     15,995  2,665   2,134
-``dlc_merge``      7,394   1,665   1,007
-``dlc_watermark``  4,131   691     549
-``dlc_regs``       3,363   733     465
-``dlc_xbar``       1,691   708     276
-``dlc_round_tag``  1,600   168     202
-``dlc_staging``    876     202     118
-``dlc_list_out``   697     168     96
-``dlc_ingest``     513     252     86
-``dlc_reg_port``   193     61      28
-other              60      16      4,136
-by module          36,513  7,329   9,097
-flat               35,895  7,329   9,071
-=================  ======  ======  ==========
-
-The other cells are the six SRAMs (688 um2 each, four in the bitmap and two in
-staging), the four banks as black boxes, the four reset synchronizers, the
-clock gate and the top's own registers.
-
-The ``cells`` values in the sign-off limits, 48,000 for the bank and 32,000
-for the top, are the lock's size ceilings for synthesis, not the planned
-sizes. Sign-off's size check allows 1.5 times each value. The planned sizes
-are 24,000 for the bank and 36,000 for the top, and ``make counts`` compares
-each level's synthesized count with them.
-=======
 Hash regions
 ------------
 
@@ -611,52 +594,120 @@ and three buffers per mix instance, and a few inverters and gates. A larger
 share of spares would take the outline past its goal of 10,400 um2, so the
 sites that the old cones free take the rest.
 
-===================================================  ============  ============
-Item                                                 ``set_hash``  ``unhash``
-===================================================  ============  ============
-Cones as synthesized                                 63.2 um2      74.0 um2
-Cones with 25% growth                                79.0 um2      92.5 um2
-Spares (XOR2 and XNOR2, BUFx2, others)               48, 12, 8     72, 18, 8
-Spare area                                           9.2 um2       13.4 um2
-Region at 45%, um                                    11.4 x 17.0   12.5 x 18.6
-Cones as routed (run R10)                             69.2 um2      83.2 um2
-Utilization as routed, cones and spares (run R10)     40.6%         41.5%
-Free after the fillers and old cones leave (run R10)  184.4 um2     219.7 um2
-===================================================  ============  ============
+=====================================================  ============  ============
+Item                                                   ``set_hash``  ``unhash``
+=====================================================  ============  ============
+Cones as synthesized                                   63.2 um2      74.0 um2
+Cones with 25% growth                                  79.0 um2      92.5 um2
+Spares (XOR2 and XNOR2, BUFx2, others)                 48, 12, 8     72, 18, 8
+Spare area                                             9.2 um2       13.4 um2
+Region at 45%, um                                      11.4 x 17.0   12.5 x 18.6
+Cones as routed (run R10)                              69.2 um2      83.2 um2
+Utilization as routed, cones and spares (run R10)      40.6%         41.5%
+Free after the fillers and old cones leave (run R10)   184.4 um2     219.7 um2
+=====================================================  ============  ============
 
-The spares count in the outline, which grows to 105.52 x 98.28 um
-(10,370 um2) for a routed utilization of 53.6% (run R10).
+The spares are counted in the bank's outline above.
+
+Top
+---
+
+The top is planned at 36,000 cells, the synthesized count of its RTL (35,895
+cells in run R9) rounded up to the next thousand. The first estimate of
+16,000 did not count the queues that the bitmap and the merge need for four
+banks at once. The bitmap judges the heads of four spill queues against a
+16-entry filter per slot in every cycle, and combines spills in four
+read-modify-write queues of 64-bit words. The merge keeps an 8-entry drain
+FIFO of 42-bit words per bank, one for each drain credit.
+
+The table gives each unit's cells from a synthesis that keeps every module
+(``make synth-top-by-module``, run R9). Optimization stops at each module
+border there, so its total is 618 cells above the flat count. Each unit's
+figures are its own standard cells.
+
+=================  ======  ======  ==========
+Unit               Cells   Flops   Area um2
+=================  ======  ======  ==========
+``dlc_bitmap``     15,995  2,665   2,134
+``dlc_merge``      7,394   1,665   1,007
+``dlc_watermark``  4,131   691     549
+``dlc_regs``       3,363   733     465
+``dlc_xbar``       1,691   708     276
+``dlc_round_tag``  1,600   168     202
+``dlc_staging``    876     202     118
+``dlc_list_out``   697     168     96
+``dlc_ingest``     513     252     86
+``dlc_reg_port``   193     61      28
+other              60      16      4,136
+by module          36,513  7,329   9,097
+flat               35,895  7,329   9,071
+=================  ======  ======  ==========
+
+The other cells are the six SRAMs (688 um2 each by their Liberty area, four in
+the bitmap and two in staging), the four banks as black boxes, the four reset
+synchronizers, the clock gate and the top's own registers.
+
+The ``cells`` values in the sign-off limits, 48,000 for the bank and 32,000
+for the top, are the lock's size ceilings for synthesis, not the planned
+sizes. Sign-off's size check allows 1.5 times each value. The planned sizes
+are 24,000 for the bank and 36,000 for the top, and ``make counts`` compares
+each level's synthesized count with them.
 
 Spine and die
 -------------
 
-==================================================  ============
-Item                                                Value
-==================================================  ============
-Top-side bands beside the bank pins, 2 x 18 um      36 um
-SRAM columns, 2 x 16.72 um                          33.4 um
-Channel between the SRAM columns                    10 um
-Spine width                                         about 80 um
-Die width, 6 + 96.5 + 80 + 96.5 + 6                 285 um
-Die height, 6 + 88 + 10 + 88 + 6                    198 um
-Top cells, 36,000 at about 0.13 um2                 4,680 um2
-Top SRAMs, 6 x 688 um2                              4,130 um2
-Spine area, 80 x 186 um                             14,880 um2
-Spine utilization, 8,810 / 14,880                   59%
-==================================================  ============
+The die is built round the bank. Its width is two bank outlines, the spine and
+the two margins, rounded up to the site grid. Its height is two bank outlines,
+the channel and the two margins, rounded up to the row grid. The floorplan step
+reads the bank's size from its abstract, so the die follows any change of the
+bank.
 
-The bands are wide for routing rather than cells. The 160 lane wires to each
-bank run north to south in them, and the crossbar registers, the drain and
-spill registers and their hold buffers stand at the bank pins.
+The spine's width is set by its widest row, the bitmap block with a band on
+each side for the registers at the bank pins. The bands are wide for routing
+rather than for cells. The 160 lane wires to each bank run north to south in
+them, and the crossbar registers, the drain and spill registers and their hold
+buffers stand at the bank pins.
+
+=====================================================  =========================
+Item                                                   Value
+=====================================================  =========================
+Bitmap SRAM columns, 2 x 16.72 um                      33.4 um
+Channel between the columns, for their pins            12.0 um
+Bands beside the bank pins, 2 x 17.3 um                34.6 um
+Spine width                                            80 um
+Die width, 6 + 105.52 + 80 + 105.52 + 6                303.05 um (run R10)
+Die height, 6 + 98.28 + 10.8 + 98.28 + 6               219.51 um (run R10)
+Spine area, 80 x 219.51 um                             17,561 um2
+Top cells and SRAMs as routed                          11,245 um2 (run R7)
+Spine utilization, if the spine held them all          64%
+=====================================================  =========================
+
+The top's cells also stand in the margins and channels, so the spine's own
+utilization is lower than the table's. The top has not been rebuilt on the
+bank of run R10. Run R6 placed it on a bank of 105.25 x 98.28 um, in a die of
+302.51 x 219.51 um.
+
+Along the spine, the bitmap block is centred on the die's middle. Its two rows
+of 42.0 um SRAMs and the 2.16 um gap between them span 66.7 um to 152.8 um.
+The staging row stands 4.32 um below it, from 20.4 um to 62.4 um. The south
+banks' pins start 6 + 57.0 = 63.0 um above the die's lower edge, just above
+the staging row, so they face the bitmap block and its channel. This sets the
+lower end of the bank's pin band at 0.58 of its height. The north end of the
+spine, above 152.8 um, holds the ingest registers, round tag and watermarks,
+and the south end, below 20.4 um, the register port.
 
 Channels
 --------
 
 The east channel carries the 66 list-port wires from the spine to the east
-pins. At one M4 track in two (0.096 um each) they need 6.3 um, and a 1 um keep
-out from each bank adds 2 um, 8.3 um in all. The channel is 10 um wide, 37
-rows, which leaves 2 um to the specification's 12 um limit. The west channel
+pins. At one M4 track in two (0.096 um each) they need 6.3 um, and the 1.08 um
+keep-out at each bank adds 2.2 um, 8.5 um in all. The channel is 10.8 um wide,
+40 rows, which leaves 1.2 um to the specification's 12 um limit. The list
+port's registers take the 8.64 um between the keep-outs. The west channel
 carries no signals and has the same width, so the die stays a rectangle.
+
+The banks are placed on the track grid, so the channel as placed is slightly
+wider than set. Run R6 measured 10.97 um in both columns.
 
 
 Clock tree
@@ -664,36 +715,55 @@ Clock tree
 
 The clock enters at the southwest corner, runs east in the south margin to the
 spine and north up the spine to its centre, and branches there to the four
-bank clock pins and the spine's regions. Each bank's clock pin sits at the
-middle of its pin edge, so all four are about 89 um (40 um across and 49 um up
-or down) from the branch point. The far ends are the northeast bank and the
-north ingest registers, each about 330 um of route from the clock pin.
+bank clock pins and the spine's regions. A bank's clock pin stands 71.3 um
+above its lower edge, in the control group of its pins. Counted from the
+branch point, 40 um across and up or down, the south banks' clock pins are
+about 72 um away and the north banks' about 117 um. The far ends are the
+northeast bank and the north ingest registers, each about 370 um of route from
+the clock pin (run R10 outline).
 
-=============================================  ============
-Item                                           Planned
-=============================================  ============
-Clock pin to each bank clock pin               300 ps
-Bank clock pin to the bank's sinks             200 ps
-Insertion at every sink, both levels           500 ps
-Spread of all sinks                            50 ps
-Insertion limit, margin                        600 ps, 100 ps
-Skew limit, margin                             100 ps, 50 ps
-=============================================  ============
+The bank's tree is built inside the bank, and the top's tree treats each bank
+clock pin as a sink with the bank's own insertion behind it, read from the
+bank's timing view. Every top-level sink, SRAMs and crossbar registers
+included, is balanced to the banks' internal arrival. A top sink near the
+branch point would otherwise be clocked about 200 ps before the bank
+registers across the crossbar from it. The top's tree bounds its own skew at
+50 ps.
 
-Every top-level sink, SRAMs and crossbar registers included, is balanced to
-the banks' internal arrival of 500 ps. A top sink near the branch point would
-otherwise see about 250 ps, a skew of 250 ps across the crossbar. The bank's
-tree is built inside the bank and the top's tree treats each bank clock pin as
-a sink with 200 ps of delay behind it. These values are planned. The project's
-insertion and skew script measures them on the flat routed design.
+The project's insertion and skew script measured the flat routed design of
+run R6 at SS. It takes each sink's arrival midway between its early and late
+edge. A bank pin's arrival is the mean arrival of that bank's sinks in the
+flat design less their mean arrival in the bank alone.
+
+=====================================================  ========  ==================
+Item                                                   Planned   Built (run R6)
+=====================================================  ========  ==================
+Clock pin to each bank clock pin                       300 ps    168 ps south,
+                                                                 184 ps north
+Bank clock pin to the bank's sinks, mean               200 ps    198 ps
+Balance point, mean arrival of all 23,876 sinks        500 ps    377 ps
+Top's own registers, mean                              500 ps    384 ps
+Latest sink, late edge (insertion)                               427.9 ps
+Skew of all sinks                                      50 ps     33.1 ps
+Margin to the insertion limit of 600 ps                100 ps    172 ps
+Margin to the skew limit of 100 ps                     50 ps     67 ps
+=====================================================  ========  ==================
+
+The tree reached the bank pins well inside the planned 300 ps, and nothing in
+the flow delays it to the planned figure. The top's sinks were balanced to the
+banks' sinks as planned, so the balance point moved down with the bank pins.
+The north banks' pins stand about 44 um farther from the branch point than the
+south banks', and their sinks are clocked about 16 ps later. At FF the latest
+sink is at 250.0 ps and the skew is 25.6 ps. The Integration Notes, section
+Clock, give each bank pin's arrival at both corners.
 
 
 Port budgets
 ============
 
 All port budgets count from the mean clock arrival at the registers, not from
-the clock pin, because every register's clock arrives about 500 ps after the
-pin.
+the clock pin, because every register's clock arrives well after the pin
+(377 ps on average at SS, run R6, against 500 ps planned).
 
 Bank port budget
 ----------------
@@ -773,8 +843,9 @@ The list registers stand at the east pins. A list output leaves its register
 about 115 ps after that register's clock and reaches the pin about 40 ps later.
 Counted from the mean arrival, with the register at most 25 ps from the mean,
 it arrives after about 180 ps against 610 ps. Counted from the clock pin, the
-same output would arrive after about 655 ps and miss by 45 ps, so the budget's
-reference point matters and is set in the constraints.
+same output would arrive after about 535 ps with the built tree (run R6), and
+after about 655 ps with the planned 500 ps of insertion, a miss of 45 ps. The
+budget's reference point therefore matters and is set in the constraints.
 
 The ingest registers stand at the north pins and ``ing_ready`` is driven from
 one, so the ingest paths have the same shape and about 660 ps of room.
@@ -832,16 +903,35 @@ that serves no function from the bitmap and the merge (run R9).
 As built
 ========
 
-The frozen design was built to GDS at both levels (run R6 in ``runs/``). The
-bank outline is 105.25 x 98.28 um with a core of 9,909 um2, 4,131 um2 of cells
-and 1,124 um2 of SRAM, at 51.1% placed and 53.5% routed. The die is
-302.51 x 219.51 um, with channels of 10.97 um between the banks of a column.
-Both exceed the estimates above because the bank's cells after scan and
-repair take more area than the planned 0.13 um2 each. The clock reaches every
-flop and SRAM clock pin over both levels at up to 428 ps at SS with 33.1 ps
-of skew, so the top balances to the banks' internal arrival at about 400 ps
-rather than the planned 500 ps. The merge settled near the staging SRAMs that
-it writes, not at the east channel's height, since its logic is not fenced.
+The frozen design was built to GDS at both levels (run R6 in ``runs/``), and
+the bank was built again with its hash regions sized for the later hash (run
+R10). The sections above give the built figures. This section lists what
+differs from the first plan and why.
+
+=====================================  ===============  ==========================
+Item                                   First plan       Built
+=====================================  ===============  ==========================
+Bank cells, after scan and growth      3,100 um2        3,952 um2 (run R6)
+Bank outline                           96.5 x 88.0 um   105.25 x 98.28 um (run R6),
+                                                        105.52 x 98.28 um (run R10)
+Die                                    285 x 198 um     302.51 x 219.51 um (run R6)
+Channel between the banks of a column  10 um            10.8 um, 10.97 um placed
+                                                        (run R6)
+Balance point of the clock             500 ps           377 ps (run R6)
+=====================================  ===============  ==========================
+
+The first plan counted 24,000 cells at about 0.13 um2 each. After scan
+insertion and the 7% growth the bank's cells average about 0.165 um2, so the
+outline and with it the die grew. Run R10 added the spares of the hash
+regions. The channel was set to a whole number of rows, 40, and the banks
+snap to the track grid when they are placed. The bitmap columns keep 12 um
+between them for their pins, so each band beside the bank pins is 17.3 um
+wide rather than 18 um. The bank pins moved to the upper part of the pin edge
+so that no south bank pin faces a staging SRAM, and the clock pins moved with
+them. The clock tree reached the bank pins faster than planned, so the whole
+tree balanced about 120 ps earlier. The merge settled near the staging SRAMs
+that it writes, not at the east channel's height, since its logic is not
+fenced.
 
 Hash ECO
 ========
