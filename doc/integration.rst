@@ -6,10 +6,10 @@ LenaDelta-DLC is delivered as one hardened block, ``dlc_top``, that contains
 four placed instances of the hardened bank, ``dlc_bank``. You place
 ``dlc_top`` on the card's ASIC as a macro, connect its three port groups to
 the log aggregator (north), the host DMA (east) and the control processor
-(south), and feed it the card's clock at its southwest corner. These notes tell
-you how to connect, clock, reset and test it, what the hand-off contains and
-how it is built. The ports and registers are specified in the LenaDelta-DLC
-Interface, and the floorplan, clocking and budgets in the LenaDelta-DLC Plan.
+(south), and feed it the card's clock at its southwest corner. The ports and
+registers are specified in the LenaDelta-DLC Interface, and the floorplan,
+clocking and budgets in the LenaDelta-DLC Plan. These notes give what the
+hand-off views do not show.
 
 
 Instantiation
@@ -32,12 +32,57 @@ Ports                       Edge    Connect to
 
 Every port is registered inside the block. Budget the paths outside the block
 with the delays in the Plan, section Port budgets. They count from the mean
-clock arrival at the block's registers, about 500 ps after its clock pin, so
-the chip's registers on these paths must see the clock at the same time.
+clock arrival at the block's registers (section Clock below), so the chip's
+registers on these paths must be clocked at about the same time.
 
 
-Clocks and resets
-=================
+Clock
+=====
+
+The block's clock tree runs from the ``clk`` pin to every flop and SRAM clock
+pin of both levels. The top's tree drives the four bank clock pins, and each
+bank has its own tree behind its pin. The figures below are from the project's
+insertion and skew script on the flat routed design of run R6. Each sink's
+arrival is taken midway between its early and late edge.
+
+=========================================  ==========  ==========
+Figure                                     SS          FF
+=========================================  ==========  ==========
+Mean arrival of all 23,876 sinks           377 ps      219 ps
+Latest sink, late edge                     427.9 ps    250.0 ps
+Skew of all sinks                          33.1 ps     25.6 ps
+Mean arrival inside a bank, from its pin   198.4 ps    106.6 ps
+Latest bank sink from its pin, late edge   220.6 ps    121.3 ps
+=========================================  ==========  ==========
+
+The mean arrival is the balance point. The top's own sinks and the banks'
+sinks are balanced to it, and the port budgets count from it. The hand-off
+SDC names one register clock pin of each level that stands for it (section
+Hand-off).
+
+Each bank pin's arrival is the mean arrival of that bank's sinks in the flat
+design less their mean arrival in the bank alone.
+
+=============  ============  ======================  ==========  ==========
+Instance       Orientation   Bank sinks, mean (SS)   Pin, SS     Pin, FF
+=============  ============  ======================  ==========  ==========
+``u_bank_sw``  R0            366.1 ps                167.7 ps    105.6 ps
+``u_bank_se``  MY            366.4 ps                168.0 ps    105.8 ps
+``u_bank_nw``  R0            381.6 ps                183.2 ps    119.6 ps
+``u_bank_ne``  MY            382.0 ps                183.6 ps    120.0 ps
+=============  ============  ======================  ==========  ==========
+
+The north banks' clock pins are farther from the spine's centre, where the
+tree branches, so their sinks are clocked about 16 ps after the south banks'.
+If you time the bank on its own, for example against its Liberty view, give
+its clock pin the arrival of the instance from this table.
+
+``reg_clk`` has a tree of its own for the 67 flops of the register-port front
+end, with a latest sink at 74.0 ps at SS and 2.2 ps of skew (run R6).
+
+
+Resets
+======
 
 Start both clocks before you release either reset, and keep them running
 while a reset is low. Then:
@@ -74,14 +119,15 @@ Bank abstract
 =============
 
 The top is built against an abstract of the bank, made from the bank's routed
-and signed-off database. The same abstract serves all four instances.
+database. The same abstract serves all four instances.
 
 ========  ====================================================================
 View      Content and how it is made
 ========  ====================================================================
-LEF       Outline of 105.25 x 98.28 um (run R6), signal pins on M4 and M6 along the
-          spine-facing edge, supply pins on the M6 straps, and routing
-          obstructions on M1 to M6. Written from the routed database.
+LEF       Outline of 105.52 x 98.28 um (run R10), 271 signal pins on M4 and
+          M6 along the spine-facing edge, 18 VDD and 18 VSS pins on the M6
+          straps, and routing obstructions on M1 to M6. Written from the
+          routed database.
 Liberty   One file per corner (SS, FF, typical), written from the routed
           database with its extracted parasitics. Each corner is written in a
           session of its own, from constraints that leave out the driving
@@ -90,32 +136,133 @@ Liberty   One file per corner (SS, FF, typical), written from the routed
 GDS       The bank's routed layout, merged into the top's GDS at the end.
 ========  ====================================================================
 
-The east instances are placed mirrored. The LEF describes the bank in its own
-orientation, and the placement applies the mirror.
+In its own orientation the bank's pins stand on its east edge. The east
+instances are placed mirrored about the vertical axis (MY), so every pin edge
+faces the spine, and the pins keep their heights. The LEF describes the bank
+in its own orientation, and the placement applies the mirror.
+
+Pin map
+-------
+
+The pins use the upper 40% of the edge, from 57.0 um to 96.3 um above the
+bank's lower edge. The floorplan shares that band between six groups by pin
+count, from the top down, and the placer puts each pin within its group's
+share on M4 or M6, at least two tracks from its neighbours. The table gives
+each group's share of the band, and the span and layers of its pins in the
+bank abstract of run R8, whose outline height and pin settings are those of
+run R10.
+
+===========================================  ====  ============  ============  ==========
+Group                                        Pins  Share, um     Span, um      M4, M6
+===========================================  ====  ============  ============  ==========
+``rec_valid``, ``rec_key``, ``rec_round``    160   73.10-96.31   73.12-91.86   94, 66
+``rec_credit``, ``rec_landed*``              9     71.80-73.10   71.87-72.27   5, 4
+``ctl_*``, ``clk``, ``rst_n``                6     70.93-71.80   70.99-71.25   3, 3
+``stat_*``, ``spill_*``                      37    65.56-70.93   65.62-68.22   21, 16
+``drain_*``                                  41    59.61-65.56   59.68-61.88   24, 17
+``scan_*``, ``test_mode``                    18    57.00-59.61   57.04-57.95   10, 8
+===========================================  ====  ============  ============  ==========
+
+The clock pin ``clk`` is on M6 at 71.25 um. The top keeps its M7 supply
+straps over a bank at least 8 um from the bank's pin edge, to leave room for
+the wires that reach the pins.
+
+Bank port budgets
+-----------------
+
+Every bank port is registered on both sides, inside the bank and beside the
+bank at the top. The bank's constraints (``sdc/dlc_bank.sdc``) give each port
+the budget below, counted from the mean clock arrival at the bank's
+registers. The Plan, section Bank port budget, derives them from the register
+and wire delays and the skew allowed between a top and a bank register. One
+constraint set serves all four instances.
+
+==========  =======================  ========================  ==================
+Mode        Input delay, max / min   Output delay, max / min   Outside
+==========  =======================  ========================  ==================
+``func``    600 / -25 ps             600 / -60 ps              ``BUFx4`` driver,
+                                                               4 fF load
+``shift``   4,000 / 0 ps             4,000 / 0 ps              the same
+==========  =======================  ========================  ==================
+
+The negative minimum delays cover the top register's hold and the skew
+between the two registers. Flat timing over both levels checks every bank
+crossing in place. In run R6 the worst slacks at the bank pins in ``func``
+were as follows.
+
+=============  ==========  ==========  ===========  ==========
+Instance       In, setup   In, hold    Out, setup   Out, hold
+=============  ==========  ==========  ===========  ==========
+``u_bank_sw``  141.2 ps    77.8 ps     557.9 ps     95.1 ps
+``u_bank_se``  199.3 ps    60.6 ps     465.8 ps     95.3 ps
+``u_bank_nw``  70.8 ps     77.0 ps     464.4 ps     105.3 ps
+``u_bank_ne``  98.1 ps     78.9 ps     457.3 ps     106.2 ps
+=============  ==========  ==========  ===========  ==========
+
+Setup is at SS and hold at FF, both with 5% OCV.
 
 
-Hash change
-===========
+Power
+=====
 
-After trace analysis the set-index hash will be replaced. The new hash is a
-different invertible XOR-rotate mix in ``dlc_set_hash``, with its inverse in
-``dlc_unhash``. It keeps the ports and the latency of both modules. The bank
-select fold at the top does not change.
+The static drop limit of 3% per rail is shared between the levels, because a
+bank cell's supply passes through the top's mesh and then through the bank's
+own grid. Each level's sign-off checks its own share with 3 mW on each SRAM.
 
-The change is made as an ECO on the signed-off bank:
+=========  =======  ===================================  ======
+Level      Share    Measured                             Run
+=========  =======  ===================================  ======
+bank       1.0%     0.82%                                R6
+top        2.0%     1.48% on VDD, 1.38% on VSS           R7
+=========  =======  ===================================  ======
 
-* The frozen RTL and scripts stay as they are, so the frozen database can be
-  rebuilt. The RTL change is a patch applied to a copy.
-* The ECO script works on the frozen bank database. It rebuilds only the hash
-  and inverse-hash cones inside their placement regions, using the spare cells
-  there, and reroutes locally.
-* The outline, the pin positions and the LEF stay unchanged. The Liberty is
-  rewritten from the changed database. Its port timing is expected to stay the
-  same, because every bank port is registered.
-* All four instances take the changed bank. Flat timing over both levels is
-  run again.
-* The ECO has its own sign-off configuration, with the same limits and the
-  frozen figures it must keep.
+The top's analysis counts each bank with the power of the bank's own run
+(37.09 mW in run R7) and sees a bank only through its M6 supply pins. Both
+figures rest on the SRAMs' assumed power and are estimates.
+
+The top's supply is modelled as 40 bumps on M9 at 40 um pitch, 8 columns by
+5 rows, with VDD and VSS in a checkerboard. The columns stand on every 40 um
+of the VDD straps, and the rows are centred on the die. Each bump is drawn as
+five feed points 4 um apart along an M9 strap of its own net, under a 16 um
+pad. ``scripts/power_sources.py`` writes these points from the routed DEF
+into ``signoff/dlc_top_power.toml``, so you must run it again whenever the
+M9 straps move::
+
+   python3 scripts/power_sources.py build/dlc_top/final.def signoff/dlc_top_power.toml
+
+The top's 2.0% holds only with bumps of both nets at this pitch or closer.
+If your package gives fewer bumps, write your own bump map into that file and
+run the drop analysis again.
+
+
+Hash ECO
+========
+
+After trace analysis the set-index hash is replaced by a different invertible
+XOR-rotate mix in ``dlc_set_hash``, with its inverse in ``dlc_unhash``. It
+keeps the ports and the latency of both modules. The bank select fold at the
+top does not change. The Plan, section Hash ECO, gives the new mix.
+
+The change is made as an ECO on the signed-off design:
+
+* The frozen RTL and scripts stay as they are, so the frozen databases can be
+  rebuilt. The RTL, model and bench changes are the patch
+  ``eco/hash_eco.patch``, which ``make eco-src`` applies to a copy in
+  ``build/eco/src``.
+* ``make eco-bank`` works on the frozen bank's routed database in
+  ``build/dlc_bank_eco``. It rebuilds only the mix and inverse cones inside
+  their placement regions, from the spares there and the sites that the old
+  cones and the fillers free, and reroutes the changed nets. It writes a cell
+  report (``eco_cells.rpt``) with every patched instance, and it fails unless
+  the LEF it writes equals the frozen one. The Liberty is written again from
+  the changed database.
+* ``make eco-top`` starts from the frozen routed top, reads the ECO'd bank's
+  views, and changes the revision field of ``ID`` in its tie cells, in
+  ``build/dlc_top_eco``. All four instances take the changed bank, and flat
+  timing over both levels is run again.
+* Each changed level has its own sign-off configuration,
+  ``signoff/dlc_bank_eco.toml`` and ``signoff/dlc_top_eco.toml``, with the
+  locked limits of the frozen level.
 
 The new hash changes which set each page uses, and so the order of run words
 and which pages can spill. The Interface, section Page placement, gives both
@@ -123,35 +270,46 @@ mixes, and the ``ID`` revision tells you which one a part carries: 0x01 before
 the ECO and 0x02 after it. Software that depends on the order of run words
 across sets must read the revision.
 
-The RTL, model and bench changes are the patch ``eco/hash_eco.patch``.
-``make eco-src`` applies it to a copy in ``build/eco/src`` and regenerates the
-test inputs there, ``make eco-synth-bank`` and ``make eco-synth-top`` synthesize
-the changed levels into ``build/dlc_bank_eco`` and ``build/dlc_top_eco``, and
-``make eco-bench`` runs the testbench on the changed RTL. ``eco/README.rst``
-lists the targets.
+``eco/README.rst`` lists the ECO's other targets. The ``[frozen]`` tables of
+both ECO configurations are still comments, to be filled from the first
+layout ECO's cell names.
 
 
 Hand-off
 ========
 
-The hand-off holds both the frozen and the changed design, at both levels.
+``make handoff`` copies the views of both levels into ``build/handoff``, in one
+folder per design and level: ``frozen/dlc_bank``, ``frozen/dlc_top``,
+``eco/dlc_bank`` and ``eco/dlc_top``. It hands off the frozen design unless
+you name the designs, for example ``make handoff HANDOFF_DESIGNS="frozen
+eco"``.
 
-==============  ==============================================================
-View            Content
-==============  ==============================================================
-GDS             ``dlc_bank`` alone, and ``dlc_top`` with the banks merged in
-LEF             ``dlc_bank``
-Liberty         ``dlc_bank``, one file per corner (slow, typical, fast)
-Netlist         Verilog of both levels after routing, scan chains stitched
-SPEF            both levels, one file each, since ASAP7 has one set of RC rules
-SDC             both levels, one file each serving both modes (``func``, ``shift``)
-Budgets         the bank port budget and the top port budget, as in the Plan
-Run records     the run table and the records of the runs that decided
-                something
-==============  ==============================================================
+==========================  ====================================================
+File                        Content
+==========================  ====================================================
+``final.gds``               the layout, with the banks merged in at the top
+``LEVEL.lef``               the abstract
+``LEVEL_CORNER.lib``        timing view at each corner (``slow``, ``fast``,
+                            ``typical``)
+``final.v``                 the routed netlist, scan chains stitched
+``LEVEL_CORNER.spef``       parasitics, one extraction copied under each
+                            corner's name, since the kit has one set of
+                            extraction rules
+``LEVEL_MODE.sdc``          constraints of each mode (``func``, ``shift``)
+==========================  ====================================================
+
+Each SDC is written from the routed database with its wires read, so every
+number in it is resolved. The port budgets count from the mean clock arrival,
+and the file names the register clock pin whose arrival stands for it as the
+reference pin of each input and output delay. The SDC reads no other file, and
+``make`` fails if it does.
+
+The ECO'd top has no rule yet for its LEF and Liberty, so ``make handoff``
+stops at them when you name the ECO design. The budgets and the run records
+are not copied. They are in the Plan and in ``runs/``.
 
 Every view is built by ``make`` from a clean checkout with the installed
-tools. The bank is built before the top. The hash ECO is not built yet.
+tools. The bank is built before the top.
 
 =========================  ==================================================
 Target                     Builds
@@ -161,9 +319,19 @@ Target                     Builds
 ``make layout``            both levels through placement
 ``make final-bank``        the bank to GDS; ``abstract-bank`` its LEF and
                            Liberty views; ``final-top`` the top to GDS
+``make eco-bank``          the ECO'd bank from the frozen bank's database;
+                           ``eco-top`` the ECO'd top
 ``make model``             the Murphi models, run outside continuous
                            integration
-``make signoff``           both levels from a clean checkout to GDS, with the
-                           sign-off command and the project's own checks
+``make signoff``           both frozen levels to GDS, then the sign-off
+                           command on the bank and the top and the
+                           project's own checks
 ``make handoff``           the hand-off views above, in ``build/handoff``
 =========================  ==================================================
+
+To rebuild both frozen databases from a clean checkout, run ``make signoff``.
+It builds the bank, its views and the top, and runs every check even when an
+earlier one fails. It does not build or sign off the ECO'd levels. Build them
+with ``make eco-bank eco-top``, which apply the patch and synthesize the
+patched copy on the way, and run the sign-off command on their own
+configurations.
