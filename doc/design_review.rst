@@ -6,6 +6,9 @@ The plan was reviewed before any design work, by working concrete cases
 through it. Each row below is a fault that a case showed, with its severity,
 the fix made in the plan, and the bench run or flow run that is to cover it.
 Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
+Rows E1 to E4 come from the review of the set-index hash ECO, which read the
+replacement mix, the ECO method and the hand-off against the requirements and
+the built design.
 Bench runs are named by their ``+test=`` value. Every bench run named here
 passes in the sign-off command's bench check at both levels; ``runs/`` records
 the layout runs.
@@ -165,3 +168,51 @@ the layout runs.
        which leaves about 430 ps. See the Plan, section Top port budget.
      - sign-off timing of the list ports after the clock tree, where the
        clock arrives at 377 to 401 ps over both levels (run R5)
+   * - E1
+     - The bench typed the first mix's worked examples outside its package,
+       where the patch did not reach them, so every bench run of the ECO'd
+       design would fail its hash check. Frame 0x12_3456_789A is in set 0xF6
+       under the first mix and in set 0x82 under the new one.
+     - moderate
+     - The examples are named constants in the bench's package, and the
+       patch changes every file that holds them. The Interface, section Page
+       placement, lists the examples under both revisions.
+     - the examples in ``tb/dlc_tb_pkg.sv`` and their hunk in
+       ``eco/hash_eco.patch``; run H1, every bench run passing on the patched
+       sources at both levels
+   * - E2
+     - Routing had filled every free site of the hash regions, and their
+       spares held 10 XOR cells against about 108 in each mix instance. The
+       new rotations cancel no term, so the new mix may need about 25% more
+       XOR inputs than there was room for.
+     - moderate
+     - Each region is sized for its cones with 25% growth and for spares
+       weighted to XOR2, XNOR2 and buffers, at 45%. The ECO stage removes the
+       fillers inside the regions and fills them again after the change. The
+       regions' cells and fillers are to be listed as the exceptions of the
+       frozen table in the ECO's sign-off configuration, which is still a
+       comment.
+     - run R10 (120 XOR spares, regions at 40.6% and 41.5% as routed); the
+       ECO stage's cell report, which counts the fillers removed and the
+       cells taken from spares. No layout ECO is recorded in a run yet.
+   * - E3
+     - The order of run words across sets follows the mix, so frames 0x1000
+       and 0x20 come out in opposite orders on the two parts, yet both would
+       read the same ``ID``.
+     - moderate
+     - The revision field of ``ID`` comes from eight tie cells, which the
+       top's ECO changes in place from 0x01 to 0x02. The Interface maps each
+       revision to its mix.
+     - run R8 (the tie cells in the routed top, ``ID`` read as 0x444C4301);
+       ``test=regs``, which checks the run order of frames 0x1000 and 0x20
+       against the revision read from ``ID``
+   * - E4
+     - The inverse also rebuilds the spill region in each table pipeline. An
+       ECO that changed only the drain's four instances would turn region
+       0x91 of frame 0x1_2345 into a region above 64 GB and drop the spill.
+     - minor
+     - The Plan, section Hash ECO, names all six inverse instances, and the
+       ECO stage rebuilds the cones of every instance of ``dlc_unhash``. Its
+       cell report lists the patched instances.
+     - the ECO stage's cell report and the equivalence check of the ECO'd
+       bank against the patched RTL. Neither is recorded in a run yet.
