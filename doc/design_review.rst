@@ -8,10 +8,9 @@ the fix made in the plan, and the bench run or flow run that is to cover it.
 Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
 Rows E1 to E4 come from the review of the set-index hash ECO, which read the
 replacement mix, the ECO method and the hand-off against the requirements and
-the built design.
-Bench runs are named by their ``+test=`` value. Every bench run named here
-passes in the sign-off command's bench check at both levels; ``runs/`` records
-the layout runs.
+the built design. Bench runs are named by their ``+test=`` value. Every bench
+run named here passes in the sign-off command's bench check at both levels,
+and ``runs/`` records the layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +177,7 @@ the layout runs.
        patch changes every file that holds them. The Interface, section Page
        placement, lists the examples under both revisions.
      - the examples in ``tb/dlc_tb_pkg.sv`` and their hunk in
-       ``eco/hash_eco.patch``; run H1, every bench run passing on the patched
+       ``eco/hash_eco.patch``, and run H1, every bench run passing on the patched
        sources at both levels
    * - E2
      - Routing had filled every free site of the hash regions, and their
@@ -192,8 +191,8 @@ the layout runs.
        regions' cells and fillers are to be listed as the exceptions of the
        frozen table in the ECO's sign-off configuration, which is still a
        comment.
-     - run R10 (120 XOR spares, regions at 40.6% and 41.5% as routed); the
-       ECO stage's cell report, which counts the fillers removed and the
+     - run R10 (120 XOR spares, regions at 40.6% and 41.5% as routed), and
+       the ECO stage's cell report, which counts the fillers removed and the
        cells taken from spares. No layout ECO is recorded in a run yet.
    * - E3
      - The order of run words across sets follows the mix, so frames 0x1000
@@ -203,8 +202,8 @@ the layout runs.
      - The revision field of ``ID`` comes from eight tie cells, which the
        top's ECO changes in place from 0x01 to 0x02. The Interface maps each
        revision to its mix.
-     - run R8 (the tie cells in the routed top, ``ID`` read as 0x444C4301);
-       ``test=regs``, which checks the run order of frames 0x1000 and 0x20
+     - run R8 (the tie cells in the routed top, ``ID`` read as 0x444C4301),
+       and ``test=regs``, which checks the run order of frames 0x1000 and 0x20
        against the revision read from ``ID``
    * - E4
      - The inverse also rebuilds the spill region in each table pipeline. An

@@ -258,8 +258,8 @@ The change is made as an ECO on the signed-off design:
   the changed database.
 * ``make eco-top`` starts from the frozen routed top, reads the ECO'd bank's
   views, and changes the revision field of ``ID`` in its tie cells, in
-  ``build/dlc_top_eco``. All four instances take the changed bank, and flat
-  timing over both levels is run again.
+  ``build/dlc_top_eco``. All four instances take the changed bank, so flat
+  timing over both levels must be run again on the result.
 * Each changed level has its own sign-off configuration,
   ``signoff/dlc_bank_eco.toml`` and ``signoff/dlc_top_eco.toml``, with the
   locked limits of the frozen level.
@@ -314,13 +314,14 @@ tools. The bank is built before the top.
 =========================  ==================================================
 Target                     Builds
 =========================  ==================================================
-``make synth-bank``        synthesized netlist of the bank; ``synth-top`` of
-                           the top
+``make synth-bank``        the synthesized netlist of the bank
+``make synth-top``         the synthesized netlist of the top
 ``make layout``            both levels through placement
-``make final-bank``        the bank to GDS; ``abstract-bank`` its LEF and
-                           Liberty views; ``final-top`` the top to GDS
-``make eco-bank``          the ECO'd bank from the frozen bank's database;
-                           ``eco-top`` the ECO'd top
+``make final-bank``        the bank to GDS
+``make abstract-bank``     the bank's LEF and Liberty views
+``make final-top``         the top to GDS
+``make eco-bank``          the ECO'd bank, from the frozen bank's database
+``make eco-top``           the ECO'd top, from the frozen top's database
 ``make model``             the Murphi models, run outside continuous
                            integration
 ``make signoff``           both frozen levels to GDS, then the sign-off
