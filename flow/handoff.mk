@@ -19,7 +19,7 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(call handoff_results_$(1),$(2))/final.odb $(c
   flow/lib/handoff_sdc.tcl $(FLOW_SDC_$(2))
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $(2) constraints, mode $$*"
-	$$(call flow_env,$(2)) FLOW_RESULTS=$(call handoff_results_$(1),$(2)) \
+	$$(call flow_env,$(2)) FLOW_RESULTS=$(call handoff_results_$(1),$(2)) $(if $(filter eco,$(1)),FLOW_BLOCKS=$(ECO_BLOCKS)) \
 	  FLOW_DB=$(call handoff_results_$(1),$(2))/final.odb FLOW_SPEF=$(call handoff_results_$(1),$(2))/final.spef \
 	  FLOW_CORNERS=slow HANDOFF_MODE=$$* HANDOFF_SDC=$$@.raw \
 	  $$(PNR) flow/lib/handoff_sdc.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
@@ -61,3 +61,18 @@ build/dlc_top/dlc_top.lef: build/dlc_top/dlc_top_slow.lib
 .PHONY: handoff $(foreach design,frozen eco,handoff-$(design)-dlc_bank handoff-$(design)-dlc_top)
 handoff: $(foreach design,$(HANDOFF_DESIGNS),handoff-$(design)-dlc_bank handoff-$(design)-dlc_top)
 	@find $(HANDOFF) -type f ! -name '*.log' | sort | xargs ls -l
+
+# ---- ECO'd top views, one session a corner, on the ECO'd bank's views
+
+build/dlc_top_eco/top_abstract_%.stamp: build/dlc_top_eco/final.odb build/dlc_top_eco/final.spef FORCE
+	$(call content_stamp,build/dlc_top_eco/final.odb build/dlc_top_eco/final.spef $(FLOW_SDC_dlc_top) $(FLOW_ABSTRACT_SCRIPTS) flow/dlc_top/setup.tcl $(ECO_BANK_VIEWS),$(PNR) $(PLATFORM_DIR) $*)
+
+build/dlc_top_eco/dlc_top_%.lib: build/dlc_top_eco/top_abstract_%.stamp
+	@echo "layout: ECO'd top views at the $* corner"
+	$(eco_top_env) FLOW_DB=build/dlc_top_eco/final.odb FLOW_SPEF=build/dlc_top_eco/final.spef \
+	  FLOW_CORNERS=$* SDC_DRIVING_CELLS=0 \
+	  $(PNR) flow/lib/abstract.tcl 2>&1 | tee build/dlc_top_eco/abstract_$*.log
+
+build/dlc_top_eco/dlc_top.lef: build/dlc_top_eco/dlc_top_slow.lib
+
+.PRECIOUS: build/dlc_top_eco/top_abstract_%.stamp build/dlc_top_eco/dlc_top_%.lib
