@@ -13,8 +13,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Put a buffer behind each input port that meets logic directly, because
-# sign-off wants a buffer at every port. Ports that feed registers, buffers or
-# inverters keep their nets, and dont_touch keeps the new buffers through repair.
+# sign-off wants a buffer at every port. A hardened block's pin counts as
+# logic, as a scan input passed straight to a bank does. Ports that feed
+# registers, buffers or inverters keep their nets, and dont_touch keeps the
+# new buffers through repair.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -27,7 +29,7 @@ foreach bterm [$block getBTerms] {
   set meets_logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+    if {[$master isBlock] || (![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]])} {
       set meets_logic 1
     }
   }
