@@ -102,11 +102,11 @@ def trace_chains(name, modules, count, inner=None):
                         nexts.append(("flop", instance, 0, parity))
                     elif inner is not None and kind == BANK and pin == "scan_in":
                         nexts.append(("bank", instance, position, parity))
-                    elif (pin == "A" and re.match(r"(BUF|HB|INV)", kind)) or (
+                    elif (pin == "A" and re.match(r"(BUF|HB|INV|CKINVDC)", kind)) or (
                             pin in ("A", "B") and kind.startswith("AND2") and gated_by_test_mode(instance, pin)):
                         output = cells[instance]["connections"]["Y"][0]
                         if output not in reached:
-                            reached[output] = parity ^ (1 if kind.startswith("INV") else 0)
+                            reached[output] = parity ^ (1 if re.match(r"(INV|CKINVDC)", kind) else 0)
                             queue.append(output)
             if ends and not nexts:
                 end = ends
