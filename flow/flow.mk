@@ -251,11 +251,12 @@ $(ECO_BANK)/eco_patch.tcl: build/dlc_bank/synth_modules.v $(ECO_BANK)/synth_modu
 	  --top dlc_bank --modules $(ECO_BANK_MODULES) --out $@
 
 # rebuild the cones in their regions and reroute the changed nets
-$(ECO_BANK)/5_route.odb: build/dlc_bank/final.odb build/dlc_bank/synth_modules.v $(ECO_BANK)/eco_patch.tcl \
+$(ECO_BANK)/5_route.odb: build/dlc_bank/final.odb build/dlc_bank/final.v build/dlc_bank/synth_modules.v $(ECO_BANK)/eco_patch.tcl \
   $(FLOW_ECO_SCRIPTS) flow/lib/eco_patch.py $(FLOW_SDC_dlc_bank)
 	@echo "layout: hash ECO of dlc_bank"
 	$(call flow_env,dlc_bank) FLOW_RESULTS=$(ECO_BANK) FLOW_DB=build/dlc_bank/final.odb \
 	  FLOW_ECO_PATCH=$(ECO_BANK)/eco_patch.tcl FLOW_ECO_FROZEN_MODULES=build/dlc_bank/synth_modules.v \
+	  FLOW_ECO_FROZEN_NETLIST=build/dlc_bank/final.v \
 	  FLOW_ECO_MODULES="$(ECO_BANK_MODULES)" FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 	  $(PNR) flow/lib/eco.tcl 2>&1 | tee $(ECO_BANK)/eco.log
 	@test -s $@ || { echo "layout: no $@"; exit 1; }

@@ -317,9 +317,42 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 set targets_file $results_dir/eco_targets.tcl
-puts [exec python3 flow/lib/eco_patch.py --frozen $::env(FLOW_ECO_FROZEN_MODULES) --top $design_name \
+puts [exec python3 flow/lib/eco_patch.py --frozen $::env(FLOW_ECO_FROZEN_MODULES) --database $::env(FLOW_ECO_FROZEN_NETLIST) --top $design_name \
   --modules {*}$::env(FLOW_ECO_MODULES) --cones $cones_file --liberty {*}$liberty_files --out $targets_file 2>@1]
 source $targets_file
+
+# Feed each input bit whose net carries its complement through an inverter.
+# The old cones absorbed these inversions, but the new mix spreads them to
+# other output bits.
+foreach inverted $eco_inverted_inputs {
+  lassign $inverted instance_name bit net_name
+  set index [lsearch -exact [lmap instance $eco_instances {dict get $instance name}] $instance_name]
+  if {$index < 0} {
+    continue
+  }
+  set instance [lindex $eco_instances $index]
+  foreach port [dict get $instance ports] {
+    lassign $port other direction
+    if {$direction eq "input" && $other ne $bit && [dict get $input_nets [list $instance_name $other]] eq $net_name
+        && [lsearch -exact -index 1 $eco_inverted_inputs $other] < 0} {
+      error "eco: $instance_name $bit and $other share $net_name in opposite polarities"
+    }
+  }
+  set true_net "[string map {[ \\[ ] \\]} $instance_name].eco_true_[string map {[ \\[ ] \\]} $bit]"
+  set cells {}
+  foreach cell [dict get $instance cells] {
+    lassign $cell name master pins
+    set mapped {}
+    foreach {pin pin_net} $pins {
+      lappend mapped $pin [expr {$pin_net eq $net_name ? $true_net : $pin_net}]
+    }
+    lappend cells [list $name $master $mapped]
+  }
+  lappend cells [list $true_net INVx2_ASAP7_75t_R [list A $net_name Y $true_net]]
+  lset eco_instances $index [dict replace $instance cells $cells]
+  count [dict get $instance region] inputs_inverted
+  puts "eco: $instance_name $bit takes the complement of $net_name"
+}
 
 # take the old cones out
 dict for {name inst} $removal {
@@ -783,7 +816,7 @@ puts $file "ECO cell report, from [file tail $::env(FLOW_DB)] and [file tail $::
 puts $file ""
 puts $file [format "%-10s %-20s %8s" region item count]
 foreach name [concat $eco_regions fanout swept] {
-  foreach item {input_nets_found_by_pins fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added hold_buffers_added fillers_added} {
+  foreach item {input_nets_found_by_pins inputs_inverted fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added hold_buffers_added fillers_added} {
     if {[dict exists $counts "$name $item"]} {
       puts $file [format "%-10s %-20s %8d" $name $item [dict get $counts "$name $item"]]
     }

@@ -166,6 +166,10 @@ def read_functions(paths, masters):
                     continue
                 match = re.match(r'\s*function\s*:\s*"(.*)"', line)
                 if match and pin:
+                    # A tie-high cell must drive every simulated lane, not the first alone.
+                    if match.group(1).strip() == "1":
+                        functions.setdefault(cell, {})[pin] = "~0"
+                        continue
                     expression = match.group(1).replace("!", " ~").replace("*", " & ").replace("+", " | ")
                     functions.setdefault(cell, {})[pin] = re.sub(r"\b([A-Za-z]\w*)\b", r"v['\1']", expression)
     return functions
@@ -234,6 +238,92 @@ def affine(cells, constants, functions):
     return forms
 
 
+class Netlist:
+    # evaluate nets of a flat netlist on random values of its registers, macros and ports
+
+    def __init__(self, module, functions, seeds):
+        self.module = module
+        self.functions = functions
+        self.seeds = seeds
+        self.values = {"0": 0, "1": (1 << 64) - 1}
+        self.driver = {}
+        for master, name, pins in module["cells"]:
+            for pin, expression in pins.items():
+                bits = bits_of(expression, module["widths"])
+                for index, net in enumerate(bits):
+                    key = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - index}]"
+                    if key in functions.get(master, {}) or (master not in functions and pin.endswith("_out")):
+                        self.driver[net] = (master, name, key, pins)
+        for left, right in module["assigns"]:
+            for target, source in zip(bits_of(left, module["widths"]), bits_of(right, module["widths"])):
+                self.driver[target] = ("assign", source, None, None)
+
+    def seed(self, key):
+        if key not in self.seeds:
+            self.seeds[key] = random.getrandbits(64)
+        return self.seeds[key]
+
+    def value(self, net):
+        # evaluate with an explicit stack, since the cones can be deep
+        stack = [net]
+        while stack:
+            net = stack[-1]
+            if net in self.values:
+                stack.pop()
+                continue
+            if net not in self.driver:
+                self.values[net] = self.seed(("port", net))
+                stack.pop()
+                continue
+            master, name, pin, pins = self.driver[net]
+            if master == "assign":
+                if name not in self.values:
+                    stack.append(name)
+                    continue
+                self.values[net] = self.values[name]
+                stack.pop()
+                continue
+            outputs = self.functions.get(master, {})
+            if not outputs or "IQN" in outputs.get(pin, "") or "IQ" in outputs.get(pin, ""):
+                self.values[net] = self.seed((name, pin))
+                stack.pop()
+                continue
+            inputs = {other: bits_of(expression, self.module["widths"])[0]
+                      for other, expression in pins.items() if other not in outputs}
+            missing = [source for source in inputs.values() if source not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            v = {other: self.values[source] for other, source in inputs.items()}
+            self.values[net] = eval(outputs[pin]) & ((1 << 64) - 1)
+            stack.pop()
+        return self.values[net]
+
+
+def polarity(frozen, top, old, inputs, database, functions):
+    # Compare each input bit's net in the database with its namesake in the
+    # synthesized netlist, on the same random register values. Repair moves
+    # inverters through the cones' XOR cells, so a net of the database can
+    # carry the complement of its namesake.
+    random.seed(2)
+    seeds = {}
+    synthesized = Netlist(frozen[top], functions, seeds)
+    routed = Netlist(database, functions, seeds)
+    inverted = {}
+    faults = []
+    for (name, bit), net in sorted(inputs.items()):
+        expected = old[name][2].get(bit)
+        if expected is None or expected in ("0", "1"):
+            continue
+        mine = synthesized.value(expected)
+        theirs = routed.value(net.replace("\\", ""))
+        if theirs == mine ^ ((1 << 64) - 1):
+            inverted[(name, bit)] = net
+        elif theirs != mine:
+            faults.append(f"{name} {bit}: {net} is not {expected} nor its complement")
+    return inverted, faults
+
+
 def match(arguments):
     # name each net that the frozen cells outside the cones read, as an output bit of an instance or its complement
     frozen = read_modules(arguments.frozen)
@@ -258,8 +348,15 @@ def match(arguments):
     masters = {master for master, _ in cells} | {"BUFx2_ASAP7_75t_R"}
     for name, (master, _, _) in old.items():
         masters |= {cell_master for cell_master, _, _ in frozen[master]["cells"]}
+    database = read_modules(arguments.database)[arguments.top]
+    masters |= {master for master, _, _ in frozen[arguments.top]["cells"]}
+    masters |= {master for master, _, _ in database["cells"]} | {"INVx2_ASAP7_75t_R"}
     functions = read_functions(arguments.liberty, masters)
     print(f"eco match: {len(cells)} cells, {len(set(inputs.values()))} input nets, {len(reads)} nets read outside", flush=True)
+    inverted, faults = polarity(frozen, arguments.top, old, inputs, database, functions)
+    if faults:
+        sys.exit(f"eco match: {len(faults)} input bits of unknown polarity, first {faults[:3]}")
+    print(f"eco match: {len(inverted)} input nets carry the complement of their bit", flush=True)
 
     # each instance's output bits, by the frozen module on the database's input nets
     wanted = {}
@@ -283,7 +380,8 @@ def match(arguments):
                     module_constants[f"{name}/{bit}"] = constants[net]
                 elif net is not None:
                     module_inputs[f"{name}/{bit}"] = net
-        module_cells += [("BUFx2_ASAP7_75t_R", {"A": net, "Y": bit}) for bit, net in module_inputs.items()]
+        module_cells += [("INVx2_ASAP7_75t_R" if (name, bit.split("/", 1)[1]) in inverted else "BUFx2_ASAP7_75t_R",
+                          {"A": net, "Y": bit}) for bit, net in module_inputs.items()]
         forms = affine(module_cells + cells, {**constants, **module_constants}, functions)
         for port, kind in module["ports"].items():
             if kind != "output":
@@ -298,7 +396,9 @@ def match(arguments):
     # the database's nets, from the same input nets
     forms = affine(cells, constants, functions)
     lines = ["# Output bits of the nets that frozen cells outside the cones read, written by flow/lib/eco_patch.py",
-             "set eco_targets {}"]
+             "set eco_targets {}", "set eco_inverted_inputs {}"]
+    for (name, bit), net in sorted(inverted.items()):
+        lines.append(f"lappend eco_inverted_inputs [list {{{name}}} {{{bit}}} {{{net}}}]")
     missing = []
     for net in reads:
         form = forms.get(net)
@@ -319,6 +419,7 @@ def main():
     parser.add_argument("--frozen", required=True, help="netlist by module of the frozen design")
     parser.add_argument("--patched", help="netlist by module of the patched design")
     parser.add_argument("--cones", help="the old cones as the database has them, to match")
+    parser.add_argument("--database", help="flat netlist of the frozen database")
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--top", required=True)
     parser.add_argument("--modules", nargs="+", required=True)
