@@ -348,7 +348,8 @@ foreach inverted $eco_inverted_inputs {
     }
     lappend cells [list $name $master $mapped]
   }
-  lappend cells [list $true_net INVx2_ASAP7_75t_R [list A $net_name Y $true_net]]
+  set inverter "[string map {[ \\[ ] \\]} $instance_name].eco_invert_[string map {[ \\[ ] \\]} $bit]"
+  lappend cells [list $inverter INVx2_ASAP7_75t_R [list A $net_name Y $true_net]]
   lset eco_instances $index [dict replace $instance cells $cells]
   count [dict get $instance region] inputs_inverted
   puts "eco: $instance_name $bit takes the complement of $net_name"
