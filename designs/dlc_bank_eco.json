@@ -3,6 +3,7 @@
   "files": [
     "build/eco/src/rtl/common/dlc_pkg.sv",
     "build/eco/src/rtl/common/dlc_sync.sv",
+    "build/eco/src/rtl/common/dlc_check_guard.sv",
     "build/eco/src/rtl/common/dlc_clock_gate.sv",
     "build/eco/src/rtl/common/dlc_ram_regfile.sv",
     "build/eco/src/rtl/bank/dlc_bank.sv",
@@ -33,6 +34,7 @@
     "files": [
       "macros/fakeram_256x64.v",
       "build/eco/src/rtl/common/dlc_ram_sp.sv",
+      "build/eco/src/rtl/common/dlc_tie_cell.sv",
       "build/eco/src/rtl/top/dlc_bitmap.sv",
       "build/eco/src/rtl/top/dlc_ingest.sv",
       "build/eco/src/rtl/top/dlc_list_out.sv",
