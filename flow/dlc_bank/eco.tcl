@@ -11,3 +11,7 @@ set eco_spare_pattern spare_*
 # Repair hold on the new paths with less margin than the flow's 20 ps, so that
 # frozen paths, which sign off at about 15 ps, are left alone.
 set eco_hold_margin 10
+
+# Repair setup on the new cones towards the frozen bank's margin, since fresh
+# placement of the cones cost most of it.
+set eco_setup_margin 100

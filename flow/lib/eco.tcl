@@ -723,12 +723,13 @@ proc legalize_new {insts} {
 legalize_new $new_insts
 check_placement -verbose
 
-# ---- Hold
+# ---- Timing repair
 
-# Repair hold in the functional mode, scan_en and test_mode held low. With
+# Repair in the functional mode, scan_en and test_mode held low. With
 # them free, the flow's constraints show hold misses on frozen test paths that
-# sign-off does not, and repair would change a thousand frozen nets for them.
-# Put each new buffer in the region nearest to it, so that it finds a free site.
+# sign-off does not, and hold repair would change a thousand frozen nets for
+# them. Put each new buffer in the region nearest to it, so that it finds a
+# free site.
 set ::env(SDC_TEST_INPUTS_FREE) 0
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -737,6 +738,32 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# Repair setup on the new cones alone: every other cell, and every net whose
+# pins did not change, is held for the while.
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+report_stage eco_repaired func
+
 repair_timing -hold -hold_margin $eco_hold_margin
 set hold_insts {}
 foreach inst [$block getInsts] {
@@ -756,17 +783,23 @@ foreach inst [$block getInsts] {
     }
   }
   [$block findGroup $nearest] addInst $inst
-  count $nearest hold_buffers_added
+  count $nearest repair_buffers_added
   foreach iterm [$inst getITerms] {
     if {[is_signal $iterm]} {
       touch [$iterm getNet]
     }
   }
 }
-if {[llength $hold_insts] > 0} {
-  legalize_new $hold_insts
-  check_placement -verbose
+# legalize the repair buffers and the new cells that setup repair resized
+set moved $hold_insts
+foreach name [dict keys $new_names] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend moved $inst
+  }
 }
+legalize_new $moved
+check_placement -verbose
 
 # ---- Routing
 
@@ -817,7 +850,7 @@ puts $file "ECO cell report, from [file tail $::env(FLOW_DB)] and [file tail $::
 puts $file ""
 puts $file [format "%-10s %-20s %8s" region item count]
 foreach name [concat $eco_regions fanout swept] {
-  foreach item {input_nets_found_by_pins inputs_inverted fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added hold_buffers_added fillers_added} {
+  foreach item {input_nets_found_by_pins inputs_inverted fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added repair_buffers_added fillers_added} {
     if {[dict exists $counts "$name $item"]} {
       puts $file [format "%-10s %-20s %8d" $name $item [dict get $counts "$name $item"]]
     }
