@@ -131,3 +131,13 @@ run-pictures: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb build/dlc_ban
 	    test -s runs/img/$${level}_$${stage#3_}.png || { echo "pictures: none for $$level $$stage"; exit 1; }; \
 	  done; \
 	done; ls -l runs/img
+
+# draw the ECO'd bank as the frozen one
+.PHONY: run-picture-eco
+run-picture-eco: build/dlc_bank_eco/final.def
+	@mkdir -p runs/img
+	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,dlc_top)" \
+	  PICTURE_DEF=build/dlc_bank_eco/final.def PICTURE_PNG=$(CURDIR)/runs/img/dlc_bank_eco_final.png \
+	  PICTURE_WIDTH=$(RUN_PICTURE_WIDTH_dlc_bank) PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/dlc_bank_eco/run_picture_final.log 2>&1
+	@test -s runs/img/dlc_bank_eco_final.png || { echo "pictures: none for the ECO'd bank"; exit 1; }
