@@ -159,7 +159,9 @@ foreach index [lsearch -all $eco_instances *] {
         break
       }
       if {![dict exists $renamed $net_name]} {
-        error "eco: [dict get $instance name] $bit: no net $net_name in the database, nor a pin on it"
+        puts "eco: [dict get $instance name] $bit: no net $net_name in the database, nor a pin on it, left to the match"
+        dict set input_nets [list [dict get $instance name] $bit] "?"
+        continue
       }
       set net_name [dict get $renamed $net_name]
     }
@@ -226,7 +228,9 @@ proc driver_of {net} {
 set feeders [dict create]
 set start {}
 foreach net_name [dict values $input_nets] {
-  lappend start [$block findNet $net_name]
+  if {$net_name ne "?"} {
+    lappend start [$block findNet $net_name]
+  }
 }
 dict for {name inst} $removal {
   foreach iterm [$inst getITerms] {
@@ -320,6 +324,31 @@ set targets_file $results_dir/eco_targets.tcl
 puts [exec python3 flow/lib/eco_patch.py --frozen $::env(FLOW_ECO_FROZEN_MODULES) --database $::env(FLOW_ECO_FROZEN_NETLIST) --top $design_name \
   --modules {*}$::env(FLOW_ECO_MODULES) --cones $cones_file --liberty {*}$liberty_files --out $targets_file 2>@1]
 source $targets_file
+
+# take the nets that the match found for input bits without a namesake
+foreach resolved $eco_resolved_inputs {
+  lassign $resolved instance_name bit net_name
+  set index [lsearch -exact [lmap instance $eco_instances {dict get $instance name}] $instance_name]
+  if {$index < 0} {
+    continue
+  }
+  set instance [lindex $eco_instances $index]
+  set port [lsearch -inline -index 0 [dict get $instance ports] $bit]
+  set missing [lindex $port 2]
+  set cells {}
+  foreach cell [dict get $instance cells] {
+    lassign $cell name master pins
+    set mapped {}
+    foreach {pin pin_net} $pins {
+      lappend mapped $pin [expr {$pin_net eq $missing ? $net_name : $pin_net}]
+    }
+    lappend cells [list $name $master $mapped]
+  }
+  lset eco_instances $index [dict replace $instance cells $cells]
+  dict set input_nets [list $instance_name $bit] $net_name
+  count [dict get $instance region] input_nets_found_by_function
+  puts "eco: $instance_name $bit on $net_name, found by its function"
+}
 
 # Feed each input bit whose net carries its complement through an inverter.
 # The old cones absorbed these inversions, but the new mix spreads them to
@@ -850,7 +879,7 @@ puts $file "ECO cell report, from [file tail $::env(FLOW_DB)] and [file tail $::
 puts $file ""
 puts $file [format "%-10s %-20s %8s" region item count]
 foreach name [concat $eco_regions fanout swept] {
-  foreach item {input_nets_found_by_pins inputs_inverted fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added repair_buffers_added fillers_added} {
+  foreach item {input_nets_found_by_pins input_nets_found_by_function inputs_inverted fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added repair_buffers_added fillers_added} {
     if {[dict exists $counts "$name $item"]} {
       puts $file [format "%-10s %-20s %8d" $name $item [dict get $counts "$name $item"]]
     }

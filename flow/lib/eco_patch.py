@@ -300,7 +300,7 @@ class Netlist:
         return self.values[net]
 
 
-def polarity(frozen, top, old, inputs, database, functions):
+def polarity(frozen, top, old, inputs, database, functions, cells, constants):
     # Compare each input bit's net in the database with its namesake in the
     # synthesized netlist, on the same random register values. Repair moves
     # inverters through the cones' XOR cells, so a net of the database can
@@ -311,7 +311,33 @@ def polarity(frozen, top, old, inputs, database, functions):
     routed = Netlist(database, functions, seeds)
     inverted = {}
     faults = []
+    resolved = {}
+    # Find the net of a bit without a namesake among the nets that the old
+    # cones read, as the one net with the same values or their complement.
+    driven_nets = {net for master, pins in cells for pin, net in pins.items() if pin in functions.get(master, {})}
+    candidates = sorted({net for master, pins in cells for pin, net in pins.items()
+                         if pin not in functions.get(master, {})} - driven_nets - set(constants))
     for (name, bit), net in sorted(inputs.items()):
+        if net != "?":
+            continue
+        expected = old[name][2].get(bit)
+        mine = synthesized.value(expected)
+        found = [candidate for candidate in candidates
+                 if routed.value(candidate.replace("\\", "")) in (mine, mine ^ ((1 << 64) - 1))]
+        # Repair removed the feed-through buffers of tag[1:0], so nothing of
+        # the cones reads those bits. Their new buffers drive nothing that is
+        # read and are left out, and the stage stops if one stays.
+        if not found:
+            print(f"eco match: {name} {bit}: no net of the cones carries {expected}, left unconnected", flush=True)
+            continue
+        if len(found) != 1:
+            faults.append(f"{name} {bit}: {len(found)} nets of the cones carry {expected}")
+            continue
+        resolved[(name, bit)] = found[0]
+        inputs[(name, bit)] = found[0]
+    for (name, bit), net in sorted(inputs.items()):
+        if net == "?":
+            continue
         expected = old[name][2].get(bit)
         if expected is None or expected in ("0", "1"):
             continue
@@ -321,7 +347,7 @@ def polarity(frozen, top, old, inputs, database, functions):
             inverted[(name, bit)] = net
         elif theirs != mine:
             faults.append(f"{name} {bit}: {net} is not {expected} nor its complement")
-    return inverted, faults
+    return inverted, resolved, faults
 
 
 def match(arguments):
@@ -353,7 +379,7 @@ def match(arguments):
     masters |= {master for master, _, _ in database["cells"]} | {"INVx2_ASAP7_75t_R"}
     functions = read_functions(arguments.liberty, masters)
     print(f"eco match: {len(cells)} cells, {len(set(inputs.values()))} input nets, {len(reads)} nets read outside", flush=True)
-    inverted, faults = polarity(frozen, arguments.top, old, inputs, database, functions)
+    inverted, resolved, faults = polarity(frozen, arguments.top, old, inputs, database, functions, cells, constants)
     if faults:
         sys.exit(f"eco match: {len(faults)} input bits of unknown polarity, first {faults[:3]}")
     print(f"eco match: {len(inverted)} input nets carry the complement of their bit", flush=True)
@@ -378,7 +404,7 @@ def match(arguments):
                 net = inputs.get((name, bit))
                 if net in constants:
                     module_constants[f"{name}/{bit}"] = constants[net]
-                elif net is not None:
+                elif net is not None and net != "?":
                     module_inputs[f"{name}/{bit}"] = net
         module_cells += [("INVx2_ASAP7_75t_R" if (name, bit.split("/", 1)[1]) in inverted else "BUFx2_ASAP7_75t_R",
                           {"A": net, "Y": bit}) for bit, net in module_inputs.items()]
@@ -396,7 +422,9 @@ def match(arguments):
     # the database's nets, from the same input nets
     forms = affine(cells, constants, functions)
     lines = ["# Output bits of the nets that frozen cells outside the cones read, written by flow/lib/eco_patch.py",
-             "set eco_targets {}", "set eco_inverted_inputs {}"]
+             "set eco_targets {}", "set eco_inverted_inputs {}", "set eco_resolved_inputs {}"]
+    for (name, bit), net in sorted(resolved.items()):
+        lines.append(f"lappend eco_resolved_inputs [list {{{name}}} {{{bit}}} {{{net}}}]")
     for (name, bit), net in sorted(inverted.items()):
         lines.append(f"lappend eco_inverted_inputs [list {{{name}}} {{{bit}}} {{{net}}}]")
     missing = []
