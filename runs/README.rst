@@ -149,3 +149,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      -
      - 24,031 cells (bank synthesis)
      - ``h1_hash_eco_source.rst``
+   * - R12
+     - dlc_bank
+     - hash ECO, full sign-off
+     - +159
+     - 0
+     - +14.1
+     - 4 edges (incremental)
+     - 0
+     - 5,286
+     - ``r12_bank_eco.rst``

@@ -15,6 +15,22 @@ dlc_bank,setup_slack_ns,0.203186
 dlc_bank,synth_cells,23989
 dlc_bank,timed_endpoints,17854
 dlc_bank,wire_length_um,236310
+dlc_bank_eco,bench_cycles,7344
+dlc_bank_eco,bench_records_per_kcycle,4000
+dlc_bank_eco,bench_window_end_ns,5489
+dlc_bank_eco,bench_window_start_ns,833
+dlc_bank_eco,cell_area_um2,4112.77
+dlc_bank_eco,core_area_um2,9919.01
+dlc_bank_eco,die_area_um2,10354.2
+dlc_bank_eco,excepted_endpoints,0
+dlc_bank_eco,exceptions,4
+dlc_bank_eco,hold_slack_ns,0.014142
+dlc_bank_eco,period_ns,1.25
+dlc_bank_eco,power_mw,37.0582
+dlc_bank_eco,setup_slack_ns,0.158929
+dlc_bank_eco,synth_cells,23925
+dlc_bank_eco,timed_endpoints,17828
+dlc_bank_eco,wire_length_um,242262
 dlc_top,bench_cycles,7568
 dlc_top,bench_records_per_kcycle,4000
 dlc_top,bench_window_end_ns,5713

@@ -32,31 +32,36 @@ except = [
   "rebuffer962", "rebuffer963", "rebuffer964", "rebuffer965", "rebuffer966", "rebuffer967",
   "rebuffer968", "rebuffer969", "rebuffer970", "rebuffer971", "rebuffer972", "rebuffer973",
   "rebuffer974", "rebuffer975", "rebuffer976", "rebuffer977", "rebuffer978", "rebuffer979",
-  "rebuffer980", "rebuffer981", "rebuffer982", "rebuffer983", "rebuffer1315", "rebuffer1316",
-  "rebuffer1375", "rebuffer1376", "rebuffer1377", "rebuffer1378", "rebuffer1381", "rebuffer1382",
-  "rebuffer1391", "rebuffer1392", "rebuffer1395", "rebuffer1396", "rebuffer1397", "rebuffer1398",
-  "rebuffer1399", "rebuffer1400", "rebuffer1401", "rebuffer1402", "rebuffer1403", "rebuffer1404",
-  "rebuffer1405", "rebuffer1406", "rebuffer1407", "rebuffer1408", "rebuffer1409", "rebuffer1410",
-  "rebuffer1411", "rebuffer1412", "rebuffer1413", "rebuffer1620", "rebuffer1621", "rebuffer1623",
-  "rebuffer1624", "rebuffer1625", "rebuffer1626", "rebuffer1627", "rebuffer1628", "rebuffer1629",
-  "rebuffer1630", "rebuffer1631", "rebuffer1632", "rebuffer1634", "rebuffer1635", "rebuffer1636",
-  "rebuffer1637", "rebuffer1638", "rebuffer1639", "rebuffer1640", "rebuffer1641", "rebuffer1643",
-  "rebuffer1644", "rebuffer1645", "rebuffer1647", "rebuffer1648", "rebuffer2051", "rebuffer2052",
-  "rebuffer2149", "rebuffer2150", "rebuffer2151", "rebuffer2152", "rebuffer2159", "rebuffer2163",
-  "rebuffer2164", "rebuffer2165", "rebuffer2166", "rebuffer2167", "rebuffer2169", "rebuffer2185",
-  "rebuffer2186", "rebuffer2188", "rebuffer2189", "rebuffer2190", "rebuffer2245", "rebuffer2246",
-  "rebuffer2548", "rebuffer2549", "rebuffer2550", "rebuffer2551", "rebuffer2567", "rebuffer2586",
-  "rebuffer2598", "rebuffer3291", "rebuffer3292", "rebuffer3293", "rebuffer3295", "rebuffer3296",
-  "rebuffer3297", "rebuffer3298", "rebuffer3299", "rebuffer3543", "rebuffer3544", "rebuffer3545",
-  "rebuffer3546", "remap2799", "remap2800", "remap2826", "remap2827", "remap2854",
-  "remap2918", "remap2919", "remap2921", "remap3361", "remap3362", "remap3374",
-  "remap3375", "remap3400", "remap3402", "remap3418", "remap3419", "remap3456",
-  "remap3457", "remap3563", "remap3564", "remap3565", "remap3569", "remap3570",
-  "remap3578", "remap3579",
+  "rebuffer980", "rebuffer981", "rebuffer982", "rebuffer983", "rebuffer1321", "rebuffer1322",
+  "rebuffer1361", "rebuffer1362", "rebuffer1388", "rebuffer1389", "rebuffer1391", "rebuffer1392",
+  "rebuffer1393", "rebuffer1394", "rebuffer1395", "rebuffer1396", "rebuffer1397", "rebuffer1400",
+  "rebuffer1401", "rebuffer1402", "rebuffer1403", "rebuffer1404", "rebuffer1405", "rebuffer1406",
+  "rebuffer1407", "rebuffer1408", "rebuffer1409", "rebuffer1410", "rebuffer1411", "rebuffer1412",
+  "rebuffer1413", "rebuffer1414", "rebuffer1415", "rebuffer1416", "rebuffer1419", "rebuffer1420",
+  "rebuffer1425", "rebuffer1426", "rebuffer1633", "rebuffer1634", "rebuffer1635", "rebuffer1636",
+  "rebuffer1637", "rebuffer1638", "rebuffer1639", "rebuffer1640", "rebuffer1641", "rebuffer1642",
+  "rebuffer1643", "rebuffer1644", "rebuffer1645", "rebuffer1646", "rebuffer1647", "rebuffer1648",
+  "rebuffer1649", "rebuffer1652", "rebuffer1653", "rebuffer1654", "rebuffer1689", "rebuffer2065",
+  "rebuffer2067", "rebuffer2187", "rebuffer2188", "rebuffer2210", "rebuffer2211", "rebuffer2212",
+  "rebuffer2213", "rebuffer2214", "rebuffer2221", "rebuffer2222", "rebuffer2270", "rebuffer2279",
+  "rebuffer2491", "rebuffer2492", "rebuffer2493", "rebuffer2504", "rebuffer2505", "remap2751",
+  "remap2752", "remap2753", "remap2754", "remap2755", "remap2756", "remap2757",
+  "remap2758", "remap2759", "remap2760", "remap2807", "remap2808", "remap2809",
+  "remap2810", "remap2811", "remap2812", "remap2813", "remap2814", "remap2815",
+  "remap2816", "remap2817", "remap2818", "remap2819", "remap2820", "remap2821",
+  "remap2822", "remap2824", "remap2855", "remap2856", "remap2857", "remap2858",
+  "remap2884", "remap2885", "remap2886", "remap2887", "remap2888", "remap2889",
+  "remap2890", "remap2891", "remap2892", "remap2893", "remap2949", "remap2950",
+  "remap2952", "remap2953", "remap3026", "remap3027", "remap3104", "remap3105",
+  "remap3107", "remap3108", "remap3112", "remap3113", "remap3144", "remap3145",
+  "remap6319",
   # repair cells outside the fences that fed only the old cones or hung only on their outputs
-  "rebuffer469", "rebuffer1661", "rebuffer1698", "rebuffer2038", "rebuffer2091", "rebuffer2092",
-  "rebuffer2093", "rebuffer2479", "rebuffer2480", "rebuffer2539", "rebuffer3289", "rebuffer3300",
-  "rebuffer3301", "rebuffer3302",
+  "rebuffer1326", "rebuffer1327", "rebuffer1329", "rebuffer1330", "rebuffer1332", "rebuffer1333",
+  "rebuffer1339", "rebuffer1663", "rebuffer1664", "rebuffer1665", "rebuffer1666", "rebuffer1667",
+  "rebuffer1668", "rebuffer1691", "rebuffer1692", "rebuffer1693", "rebuffer1694", "rebuffer1695",
+  "rebuffer1696", "rebuffer1698", "rebuffer1699", "rebuffer2059", "rebuffer2122", "rebuffer2124",
+  "rebuffer2126", "rebuffer2202", "rebuffer2203", "rebuffer2266", "rebuffer2278", "rebuffer2472",
+  "rebuffer2473", "rebuffer2474", "rebuffer2475", "rebuffer2499", "rebuffer2502", "remap3123",
 ]
 reason = "the ECO removes the old cones in the two fences with the repair cells on their nets, and sweeps the repair cells outside that then drive nothing"
 
