@@ -168,8 +168,7 @@ frozen, goals (10,448 um2 against 10,400) and record checks.
 
 Not checked here: the top was not rebuilt on the ECO'd bank, and its
 sign-off was not run. The separate ``--only equiv,rtl`` run
-(``build/so_eco_eq``) passed on the first build, and the full run repeated
-both checks on the second. ``designs/dlc_top_eco.json`` still lacks
+(``build/so_eco_eq``) passed on both builds. ``designs/dlc_top_eco.json`` still lacks
 ``dlc_check_guard.sv`` and ``dlc_tie_cell.sv``, which the bank's ECO design
 gained in this run.
 
