@@ -159,7 +159,9 @@ foreach index [lsearch -all $eco_instances *] {
         break
       }
       if {![dict exists $renamed $net_name]} {
-        error "eco: [dict get $instance name] $bit: no net $net_name in the database, nor a pin on it"
+        puts "eco: [dict get $instance name] $bit: no net $net_name in the database, nor a pin on it, left to the match"
+        dict set input_nets [list [dict get $instance name] $bit] "?"
+        continue
       }
       set net_name [dict get $renamed $net_name]
     }
@@ -226,7 +228,9 @@ proc driver_of {net} {
 set feeders [dict create]
 set start {}
 foreach net_name [dict values $input_nets] {
-  lappend start [$block findNet $net_name]
+  if {$net_name ne "?"} {
+    lappend start [$block findNet $net_name]
+  }
 }
 dict for {name inst} $removal {
   foreach iterm [$inst getITerms] {
@@ -317,9 +321,68 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 set targets_file $results_dir/eco_targets.tcl
-puts [exec python3 flow/lib/eco_patch.py --frozen $::env(FLOW_ECO_FROZEN_MODULES) --top $design_name \
+puts [exec python3 flow/lib/eco_patch.py --frozen $::env(FLOW_ECO_FROZEN_MODULES) --database $::env(FLOW_ECO_FROZEN_NETLIST) --top $design_name \
   --modules {*}$::env(FLOW_ECO_MODULES) --cones $cones_file --liberty {*}$liberty_files --out $targets_file 2>@1]
 source $targets_file
+
+# take the nets that the match found for input bits without a namesake
+foreach resolved $eco_resolved_inputs {
+  lassign $resolved instance_name bit net_name
+  set index [lsearch -exact [lmap instance $eco_instances {dict get $instance name}] $instance_name]
+  if {$index < 0} {
+    continue
+  }
+  set instance [lindex $eco_instances $index]
+  set port [lsearch -inline -index 0 [dict get $instance ports] $bit]
+  set missing [lindex $port 2]
+  set cells {}
+  foreach cell [dict get $instance cells] {
+    lassign $cell name master pins
+    set mapped {}
+    foreach {pin pin_net} $pins {
+      lappend mapped $pin [expr {$pin_net eq $missing ? $net_name : $pin_net}]
+    }
+    lappend cells [list $name $master $mapped]
+  }
+  lset eco_instances $index [dict replace $instance cells $cells]
+  dict set input_nets [list $instance_name $bit] $net_name
+  count [dict get $instance region] input_nets_found_by_function
+  puts "eco: $instance_name $bit on $net_name, found by its function"
+}
+
+# Feed each input bit whose net carries its complement through an inverter.
+# The old cones absorbed these inversions, but the new mix spreads them to
+# other output bits.
+foreach inverted $eco_inverted_inputs {
+  lassign $inverted instance_name bit net_name
+  set index [lsearch -exact [lmap instance $eco_instances {dict get $instance name}] $instance_name]
+  if {$index < 0} {
+    continue
+  }
+  set instance [lindex $eco_instances $index]
+  foreach port [dict get $instance ports] {
+    lassign $port other direction
+    if {$direction eq "input" && $other ne $bit && [dict get $input_nets [list $instance_name $other]] eq $net_name
+        && [lsearch -exact -index 1 $eco_inverted_inputs $other] < 0} {
+      error "eco: $instance_name $bit and $other share $net_name in opposite polarities"
+    }
+  }
+  set true_net "[string map {[ \\[ ] \\]} $instance_name].eco_true_[string map {[ \\[ ] \\]} $bit]"
+  set cells {}
+  foreach cell [dict get $instance cells] {
+    lassign $cell name master pins
+    set mapped {}
+    foreach {pin pin_net} $pins {
+      lappend mapped $pin [expr {$pin_net eq $net_name ? $true_net : $pin_net}]
+    }
+    lappend cells [list $name $master $mapped]
+  }
+  set inverter "[string map {[ \\[ ] \\]} $instance_name].eco_invert_[string map {[ \\[ ] \\]} $bit]"
+  lappend cells [list $inverter INVx2_ASAP7_75t_R [list A $net_name Y $true_net]]
+  lset eco_instances $index [dict replace $instance cells $cells]
+  count [dict get $instance region] inputs_inverted
+  puts "eco: $instance_name $bit takes the complement of $net_name"
+}
 
 # take the old cones out
 dict for {name inst} $removal {
@@ -689,12 +752,13 @@ proc legalize_new {insts} {
 legalize_new $new_insts
 check_placement -verbose
 
-# ---- Hold
+# ---- Timing repair
 
-# Repair hold in the functional mode, scan_en and test_mode held low. With
+# Repair in the functional mode, scan_en and test_mode held low. With
 # them free, the flow's constraints show hold misses on frozen test paths that
-# sign-off does not, and repair would change a thousand frozen nets for them.
-# Put each new buffer in the region nearest to it, so that it finds a free site.
+# sign-off does not, and hold repair would change a thousand frozen nets for
+# them. Put each new buffer in the region nearest to it, so that it finds a
+# free site.
 set ::env(SDC_TEST_INPUTS_FREE) 0
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -703,6 +767,32 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# Repair setup on the new cones alone: every other cell, and every net whose
+# pins did not change, is held for the while.
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+report_stage eco_repaired func
+
 repair_timing -hold -hold_margin $eco_hold_margin
 set hold_insts {}
 foreach inst [$block getInsts] {
@@ -722,17 +812,23 @@ foreach inst [$block getInsts] {
     }
   }
   [$block findGroup $nearest] addInst $inst
-  count $nearest hold_buffers_added
+  count $nearest repair_buffers_added
   foreach iterm [$inst getITerms] {
     if {[is_signal $iterm]} {
       touch [$iterm getNet]
     }
   }
 }
-if {[llength $hold_insts] > 0} {
-  legalize_new $hold_insts
-  check_placement -verbose
+# legalize the repair buffers and the new cells that setup repair resized
+set moved $hold_insts
+foreach name [dict keys $new_names] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend moved $inst
+  }
 }
+legalize_new $moved
+check_placement -verbose
 
 # ---- Routing
 
@@ -783,7 +879,7 @@ puts $file "ECO cell report, from [file tail $::env(FLOW_DB)] and [file tail $::
 puts $file ""
 puts $file [format "%-10s %-20s %8s" region item count]
 foreach name [concat $eco_regions fanout swept] {
-  foreach item {input_nets_found_by_pins fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added hold_buffers_added fillers_added} {
+  foreach item {input_nets_found_by_pins input_nets_found_by_function inputs_inverted fillers_removed cells_removed new_cells_left_out output_copies_added cells_from_spares cells_added repair_buffers_added fillers_added} {
     if {[dict exists $counts "$name $item"]} {
       puts $file [format "%-10s %-20s %8d" $name $item [dict get $counts "$name $item"]]
     }
