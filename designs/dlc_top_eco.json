@@ -3,6 +3,8 @@
   "files": [
     "build/eco/src/rtl/common/dlc_pkg.sv",
     "build/eco/src/rtl/common/dlc_sync.sv",
+    "build/eco/src/rtl/common/dlc_tie_cell.sv",
+    "build/eco/src/rtl/common/dlc_check_guard.sv",
     "build/eco/src/rtl/common/dlc_clock_gate.sv",
     "build/eco/src/rtl/common/dlc_ram_regfile.sv",
     "build/eco/src/rtl/common/dlc_ram_sp.sv",
