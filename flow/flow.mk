@@ -133,7 +133,7 @@ build/%/final.gds: build/%/final.def flow/lib/merge_gds.py
 	@echo "layout: GDS of $*"
 	$(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=build/$*/final.def \
 	  -rd lef_files="$(call gds_lefs,$*)" -rd gds_files="$(GDS_CELLS) $(GDS_BLOCKS_$*)" \
-	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$* -rd gds_file=$@ \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$(patsubst %_eco,%,$*) -rd gds_file=$@ \
 	  -r flow/lib/merge_gds.py 2>&1 | tee build/$*/final_gds.log
 	@test -s $@ || { echo "layout: no $@"; exit 1; }
 
