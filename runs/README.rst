@@ -149,6 +149,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      -
      - 24,031 cells (bank synthesis)
      - ``h1_hash_eco_source.rst``
+   * - R11
+     - both
+     - GDS from a clean checkout, full sign-off, project checks
+     - bank +183, top +0.8, flat -15.1
+     - flat -78.5
+     - bank +15.6, top +15.0, flat +15.7
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r11_closure.rst``
    * - R12
      - dlc_bank
      - hash ECO, full sign-off

@@ -3,18 +3,18 @@ dlc_bank,bench_cycles,7568
 dlc_bank,bench_records_per_kcycle,4000
 dlc_bank,bench_window_end_ns,5713
 dlc_bank,bench_window_start_ns,833
-dlc_bank,cell_area_um2,4131.45
-dlc_bank,core_area_um2,9908.63
-dlc_bank,die_area_um2,10343.6
+dlc_bank,cell_area_um2,4163.42
+dlc_bank,core_area_um2,9919.01
+dlc_bank,die_area_um2,10354.2
 dlc_bank,excepted_endpoints,0
 dlc_bank,exceptions,4
-dlc_bank,hold_slack_ns,0.015693
+dlc_bank,hold_slack_ns,0.015594
 dlc_bank,period_ns,1.25
-dlc_bank,power_mw,37.245
-dlc_bank,setup_slack_ns,0.203186
-dlc_bank,synth_cells,23989
-dlc_bank,timed_endpoints,17854
-dlc_bank,wire_length_um,236310
+dlc_bank,power_mw,37.0695
+dlc_bank,setup_slack_ns,0.183119
+dlc_bank,synth_cells,24384
+dlc_bank,timed_endpoints,17828
+dlc_bank,wire_length_um,238232
 dlc_bank_eco,bench_cycles,7344
 dlc_bank_eco,bench_records_per_kcycle,4000
 dlc_bank_eco,bench_window_end_ns,5489
@@ -35,16 +35,16 @@ dlc_top,bench_cycles,7568
 dlc_top,bench_records_per_kcycle,4000
 dlc_top,bench_window_end_ns,5713
 dlc_top,bench_window_start_ns,833
-dlc_top,cell_area_um2,7027.2
-dlc_top,core_area_um2,65280.6
-dlc_top,die_area_um2,66403.5
+dlc_top,cell_area_um2,7016.16
+dlc_top,core_area_um2,65327.6
+dlc_top,die_area_um2,66450.9
 dlc_top,excepted_endpoints,252
 dlc_top,exceptions,12
-dlc_top,hold_slack_ns,0.01392
+dlc_top,hold_slack_ns,0.015011
 dlc_top,max_delays_ns,1.25
 dlc_top,period_ns,1.25
-dlc_top,power_mw,192.358
-dlc_top,setup_slack_ns,0.05471
-dlc_top,synth_cells,36284
-dlc_top,timed_endpoints,32024
-dlc_top,wire_length_um,356677
+dlc_top,power_mw,191.865
+dlc_top,setup_slack_ns,0.000766
+dlc_top,synth_cells,35601
+dlc_top,timed_endpoints,31784
+dlc_top,wire_length_um,368152
