@@ -25,6 +25,7 @@ FLOW_PLACE_SCRIPTS = $(FLOW_COMMON) flow/lib/place.tcl flow/lib/report.tcl
 FLOW_CLOCK_SCRIPTS = $(FLOW_COMMON) flow/lib/clock.tcl flow/lib/report.tcl
 FLOW_GLOBAL_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/report.tcl
 FLOW_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/route.tcl flow/lib/report.tcl
+FLOW_FIX_SCRIPTS = $(FLOW_COMMON) flow/lib/extract.tcl flow/lib/fix.tcl flow/lib/report.tcl
 FLOW_FINAL_SCRIPTS = $(FLOW_COMMON) flow/lib/final.tcl flow/lib/report.tcl
 FLOW_ABSTRACT_SCRIPTS = $(FLOW_COMMON) flow/lib/abstract.tcl
 
@@ -56,7 +57,7 @@ pictures: $(foreach level,dlc_bank dlc_top,build/$(level)/floorplan.png build/$(
 
 # keep the stamps, which make would else take for intermediate files
 .PRECIOUS: build/%/2_floorplan.stamp build/%/3_place.stamp build/%/4_cts.stamp build/%/5_1_grt.stamp \
-  build/%/5_route.stamp build/%/6_final.stamp build/dlc_bank/abstract_%.stamp
+  build/%/5_route.stamp build/dlc_top/5_2_fix.stamp build/%/6_final.stamp build/dlc_bank/abstract_%.stamp
 
 # ---- Floorplan, scan swap
 
@@ -107,14 +108,35 @@ build/%/5_route.odb: build/%/5_route.stamp
 	$(call flow_env,$*) FLOW_DB=build/$*/5_1_grt.odb FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 	  $(PNR) flow/lib/route.tcl 2>&1 | tee build/$*/5_route.log
 
+# ---- Fix stage of the top on its routed wires
+
+# The top's routed database is timed on its extracted wires, hold buffers that
+# setup-critical paths no longer need are taken out, and the merged nets are
+# routed again (flow/lib/fix.tcl). Extraction runs in a session of its own,
+# since it drops the router's patches from the database it reads.
+build/dlc_top/5_2_fix.stamp: build/dlc_top/5_route.odb FORCE
+	$(call content_stamp,build/dlc_top/5_route.odb $(FLOW_SDC_dlc_top) $(FLOW_FIX_SCRIPTS) flow/dlc_top/setup.tcl flow/dlc_top/clock.tcl flow/dlc_top/route.tcl flow/dlc_top/fix.tcl $(FLOW_VIEWS_dlc_top),$(PNR) $(PLATFORM_DIR) $(ROUTE_THREADS))
+
+build/dlc_top/5_2_fix.odb: build/dlc_top/5_2_fix.stamp
+	@echo "layout: fix stage of dlc_top"
+	$(call flow_env,dlc_top) FLOW_DB=build/dlc_top/5_route.odb FLOW_SPEF=build/dlc_top/5_route.spef \
+	  $(PNR) flow/lib/extract.tcl 2>&1 | tee build/dlc_top/5_2_fix_extract.log
+	$(call flow_env,dlc_top) FLOW_DB=build/dlc_top/5_route.odb FLOW_FIX_SPEF=build/dlc_top/5_route.spef \
+	  FLOW_ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) flow/lib/fix.tcl 2>&1 | tee build/dlc_top/5_2_fix.log
+
 # ---- Final database, netlist, parasitics and GDS
 
-build/%/6_final.stamp: build/%/5_route.odb FORCE
-	$(call content_stamp,build/$*/5_route.odb $(FLOW_SDC_$*) $(FLOW_FINAL_SCRIPTS) flow/$*/setup.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+# the routed database that each level's final stage reads
+FLOW_ROUTED_dlc_bank = build/dlc_bank/5_route.odb
+FLOW_ROUTED_dlc_top = build/dlc_top/5_2_fix.odb
+
+.SECONDEXPANSION:
+build/%/6_final.stamp: $$(FLOW_ROUTED_$$*) FORCE
+	$(call content_stamp,$(FLOW_ROUTED_$*) $(FLOW_SDC_$*) $(FLOW_FINAL_SCRIPTS) flow/$*/setup.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
 
 build/%/final.odb: build/%/6_final.stamp
 	@echo "layout: final database of $*"
-	$(call flow_env,$*) FLOW_DB=build/$*/5_route.odb $(PNR) flow/lib/final.tcl 2>&1 | tee build/$*/6_final.log
+	$(call flow_env,$*) FLOW_DB=$(FLOW_ROUTED_$*) $(PNR) flow/lib/final.tcl 2>&1 | tee build/$*/6_final.log
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb
 	@test -s $@ || { echo "layout: no $@"; exit 1; }
