@@ -9,8 +9,11 @@ CHECK_BANK_NETLIST ?= build/dlc_bank/final.v
 CHECK_BANK_DEF ?= build/dlc_bank/final.def
 CHECK_TOP_NETLIST ?= build/dlc_top/final.v
 CHECK_TOP_DEF ?= build/dlc_top/final.def
-CHECK_BANK_SYNTH = build/dlc_bank/synth.v
-CHECK_TOP_SYNTH = build/dlc_top/synth.v
+CHECK_BANK_SYNTH ?= build/dlc_bank/synth.v
+CHECK_TOP_SYNTH ?= build/dlc_top/synth.v
+CHECK_RTL ?= $(TOP_SOURCES)
+# the ID register's value: the revision is 0x01 frozen and 0x02 after the ECO
+CHECK_ID ?= 444C4301
 
 # A level's parasitics of one corner, or its only SPEF, picked by the shell
 # for a corner named by a shell variable. CHECK_BANK_SPEF and CHECK_TOP_SPEF
@@ -26,6 +29,19 @@ check_timer_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(1) CHECK_CORNER=$(2
   check-targets check-bad
 
 checks: check-scan check-reset check-flat check-clock check-clock-bank check-targets
+
+# Every check again on the ECO'd assembly: the ECO'd bank in all four places,
+# the ECO'd top, their wires, and the patched RTL.
+CHECKS_ECO_SETTINGS = CHECKS_DIR=build/checks_eco \
+  CHECK_BANK_NETLIST=build/dlc_bank_eco/final.v CHECK_BANK_DEF=build/dlc_bank_eco/final.def \
+  CHECK_BANK_SPEF=build/dlc_bank_eco/final.spef CHECK_BANK_SYNTH=build/dlc_bank_eco/synth.v \
+  CHECK_TOP_NETLIST=build/dlc_top_eco/final.v CHECK_TOP_DEF=build/dlc_top_eco/final.def \
+  CHECK_TOP_SPEF=build/dlc_top_eco/final.spef CHECK_TOP_SYNTH=build/dlc_top_eco/synth.v \
+  CHECK_RTL="$(addprefix $(ECO_SRC)/,$(TOP_SOURCES))" CHECK_ID=444C4302
+
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) -k checks $(CHECKS_ECO_SETTINGS)
 
 # ---- Scan shift through every chain
 
@@ -45,10 +61,10 @@ check-scan-top:
 
 check-reset:
 	@mkdir -p $(CHECKS_DIR)
-	SIM="$(SIM)" python3 -B scripts/reset_x.py --rtl $(TOP_SOURCES) \
+	SIM="$(SIM)" python3 -B scripts/reset_x.py --rtl $(CHECK_RTL) \
 	  --netlist synthesized $(CHECK_TOP_SYNTH) $(CHECK_BANK_SYNTH) \
 	  --netlist stitched $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
-	  --out $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset.log
+	  --id $(CHECK_ID) --out $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset.log
 
 # ---- Flat timing and clock over both levels, one corner and mode a session
 

@@ -19,8 +19,12 @@ def progress(text):
     print(f"reset: {text}", flush=True)
 
 
-def run_bench(name, files, folder, timeout):
+def run_bench(name, files, folder, timeout, id_value):
     # run the bench in the four-state simulator and return its verdict
+    id_file = os.path.join(folder, "id_value.svh")
+    with open(id_file, "w") as handle:
+        handle.write(f"`define RESET_X_ID_VALUE 32'h{id_value:08X}\n")
+    files = [id_file] + files
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
@@ -60,7 +64,12 @@ def main():
                         help="a run of the top's and the bank's netlists")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
+    parser.add_argument("--id", default="444C4301", help="the value that the ID register must read, in hex")
     arguments = parser.parse_args()
+    try:
+        id_value = int(arguments.id, 16)
+    except ValueError:
+        raise CheckError(f"--id {arguments.id} is not a hex number")
     results = {}
 
     # run the RTL with models of the kit cells that it instantiates
@@ -72,7 +81,7 @@ def main():
                 raise CheckError(f"no source {path}")
         models = write_cell_models({"ICGx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"},
                                    os.path.join(folder, "models"))
-        results["rtl"] = run_bench("rtl", arguments.rtl + SRAM_MODELS + models + [BENCH], folder, arguments.timeout)
+        results["rtl"] = run_bench("rtl", arguments.rtl + SRAM_MODELS + models + [BENCH], folder, arguments.timeout, id_value)
 
     # run each pair of netlists with Liberty cell models
     for name, top, bank in arguments.netlist:
@@ -85,7 +94,7 @@ def main():
             if module not in modules:
                 raise CheckError(f"{name}: no module {module} in the netlists")
         models = write_cell_models(used_cells(modules, ["dlc_top"]), os.path.join(folder, "models"))
-        results[name] = run_bench(name, models + SRAM_MODELS + netlists + [BENCH], folder, arguments.timeout)
+        results[name] = run_bench(name, models + SRAM_MODELS + netlists + [BENCH], folder, arguments.timeout, id_value)
 
     if not results:
         raise CheckError("nothing to run: give --rtl or --netlist")

@@ -7,7 +7,12 @@ module reset_x_tb;
   localparam int RESET_NS = 80;
   localparam int RUN_CYCLES = 600;
   localparam int REG_TIMEOUT_CYCLES = 400;
+  // the ID register's value, given by the check for the design it runs
+`ifdef RESET_X_ID_VALUE
+  localparam logic [31:0] ID_VALUE = `RESET_X_ID_VALUE;
+`else
   localparam logic [31:0] ID_VALUE = 32'h444C4301;
+`endif
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
