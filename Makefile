@@ -100,18 +100,30 @@ ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 
 # ---- Sign-off and hand-off
 
-# Rebuild both levels to GDS, run the sign-off command on the bank and then on
-# the top, which needs the bank's passing run, and run the project's checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# Rebuild both levels to GDS, the hash ECO included, and run the sign-off
+# command on the bank, the top, the ECO'd bank and the ECO'd top, in that order,
+# since a top's run needs its bank's passing run. The project's checks run on
+# the frozen assembly and on the ECO'd one alongside. Each step runs even when
+# an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# main figures.
+# main figures; SIGNOFF_ECO_ARGS=--release applies the release bars to the
+# ECO'd levels. The runs write their figures one after another, never at once.
 SIGNOFF_ARGS ?=
+SIGNOFF_ECO_ARGS ?=
+SIGNOFF_LOGS = build/signoff_logs
 .PHONY: signoff
-signoff: final-bank abstract-bank final-top
+signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
+	$(MAKE) -k checks > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) checks-eco > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & checks_eco=$$!; \
 	signoff run signoff/dlc_bank.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/dlc_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run signoff/dlc_bank_eco.toml $(SIGNOFF_ARGS) $(SIGNOFF_ECO_ARGS) || status=1; \
+	signoff run signoff/dlc_top_eco.toml $(SIGNOFF_ARGS) $(SIGNOFF_ECO_ARGS) || status=1; \
+	wait $$checks || status=1; \
+	wait $$checks_eco || status=1; \
+	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
 	exit $$status
 
 # ---- Pictures for the run records
