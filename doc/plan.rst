@@ -933,6 +933,17 @@ tree balanced about 120 ps earlier. The merge settled near the staging SRAMs
 that it writes, not at the east channel's height, since its logic is not
 fenced.
 
+The top's routed database passes one more stage before its final one, a fix
+stage on the extracted wires. Hold repair at the tree and global-route stages
+had padded both branches of ``list_ready`` with five to seven hold buffers,
+about 190 ps at SS, while the routed hold slack behind them was +75 ps at FF;
+the list port's paths then met setup by only +0.8 ps in the top's own timing
+and missed it by 15.1 ps in flat timing (run R11). The stage takes out hold
+buffers on paths under 50 ps of setup slack only where at least 30 ps of hold
+slack stays behind them, and routes the merged nets again. In run R13 it took
+out four buffers and rerouted one net, and flat timing over both levels met
+setup by 35.7 ps.
+
 Hash ECO
 ========
 
