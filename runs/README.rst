@@ -169,3 +169,13 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 5,286
      - ``r12_bank_eco.rst``
+   * - R13
+     - dlc_top
+     - fix stage on the routed top, flat timing, full sign-off
+     - top +51.1, flat +35.7
+     - 0
+     - top +15.0, flat +15.7
+     - 0
+     - 0
+     - 66,451 top die
+     - ``r13_fix_stage.rst``
