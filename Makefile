@@ -147,12 +147,15 @@ run-pictures: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb build/dlc_ban
 	  done; \
 	done; ls -l runs/img
 
-# draw the ECO'd bank as the frozen one
+# draw the ECO'd bank and top as the frozen ones
 .PHONY: run-picture-eco
-run-picture-eco: build/dlc_bank_eco/final.def
+run-picture-eco: build/dlc_bank_eco/final.def build/dlc_top_eco/final.def
 	@mkdir -p runs/img
-	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,dlc_top)" \
-	  PICTURE_DEF=build/dlc_bank_eco/final.def PICTURE_PNG=$(CURDIR)/runs/img/dlc_bank_eco_final.png \
-	  PICTURE_WIDTH=$(RUN_PICTURE_WIDTH_dlc_bank) PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/dlc_bank_eco/run_picture_final.log 2>&1
-	@test -s runs/img/dlc_bank_eco_final.png || { echo "pictures: none for the ECO'd bank"; exit 1; }
+	@for level in dlc_bank dlc_top; do \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,dlc_top)" \
+	    PICTURE_DEF=build/$${level}_eco/final.def PICTURE_PNG=$(CURDIR)/runs/img/$${level}_eco_final.png \
+	    PICTURE_WIDTH=$$([ $$level = dlc_top ] && echo $(RUN_PICTURE_WIDTH_dlc_top) || echo $(RUN_PICTURE_WIDTH_dlc_bank)) \
+	    PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$${level}_eco/run_picture_final.log 2>&1; \
+	  test -s runs/img/$${level}_eco_final.png || { echo "pictures: none for the ECO'd $$level"; exit 1; }; \
+	done

@@ -9,11 +9,13 @@ gds = "build/dlc_top_eco/final.gds"
 
 # The top's ECO changes only the tie cells of the ID revision, in place, and
 # takes the ECO'd banks, whose outline, pins and abstract stay as they were.
+# Every other cell and connection of the top stays, and so does every place.
 [frozen]
 start = "build/dlc_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.u_revision_bit_*"]
-reason = "the revision field of ID changes from 0x01 to 0x02, so the tie cells of bits 0 and 1 are made again as the other master in their own places"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The two gates that read bits 0 and 1 are named as this frozen build names them.
+except = ["u_regs.u_revision_bit_*", "_38219_", "_38255_"]
+reason = "the revision field of ID changes from 0x01 to 0x02, so the tie cells of bits 0 and 1 are made again as the other master, under their own names and in their own places, and the gates that read them, _38219_ (bit 0) and _38255_ (bit 1), take the new cells' output pins"
 
 [[mode]]
 name = "func"
