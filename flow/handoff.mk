@@ -7,7 +7,7 @@
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow fast typical
 HANDOFF_MODES = func shift
-HANDOFF_DESIGNS ?= frozen
+HANDOFF_DESIGNS ?= frozen eco
 
 # results folder of a level in a design
 handoff_results_frozen = build/$(1)
@@ -19,7 +19,7 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(call handoff_results_$(1),$(2))/final.odb $(c
   flow/lib/handoff_sdc.tcl $(FLOW_SDC_$(2))
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $(2) constraints, mode $$*"
-	$$(call flow_env,$(2)) FLOW_RESULTS=$(call handoff_results_$(1),$(2)) $(if $(filter eco,$(1)),FLOW_BLOCKS=$(ECO_BLOCKS)) \
+	$$(call flow_env,$(2)) FLOW_RESULTS=$(call handoff_results_$(1),$(2)) $(if $(filter eco,$(1)),FLOW_BLOCKS=$$(ECO_BLOCKS)) \
 	  FLOW_DB=$(call handoff_results_$(1),$(2))/final.odb FLOW_SPEF=$(call handoff_results_$(1),$(2))/final.spef \
 	  FLOW_CORNERS=slow HANDOFF_MODE=$$* HANDOFF_SDC=$$@.raw \
 	  $$(PNR) flow/lib/handoff_sdc.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
