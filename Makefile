@@ -106,10 +106,8 @@ ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 # the frozen assembly and on the ECO'd one alongside. Each step runs even when
 # an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# main figures; SIGNOFF_ECO_ARGS=--release applies the release bars to the
-# ECO'd levels. The runs write their figures one after another, never at once.
+# main figures. The runs write their figures one after another, never at once.
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO_ARGS ?=
 SIGNOFF_LOGS = build/signoff_logs
 .PHONY: signoff
 signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
@@ -119,12 +117,20 @@ signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
 	$(MAKE) checks-eco > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & checks_eco=$$!; \
 	signoff run signoff/dlc_bank.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/dlc_top.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/dlc_bank_eco.toml $(SIGNOFF_ARGS) $(SIGNOFF_ECO_ARGS) || status=1; \
-	signoff run signoff/dlc_top_eco.toml $(SIGNOFF_ARGS) $(SIGNOFF_ECO_ARGS) || status=1; \
+	signoff run signoff/dlc_bank_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dlc_top_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	wait $$checks_eco || status=1; \
 	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
 	exit $$status
+
+# The release runs: the sign-off command with its release bars on the ECO'd
+# levels, after make signoff, against the figures that runs/signoff.csv holds.
+# A release run cannot record figures, and nothing may be open.
+.PHONY: release
+release:
+	signoff run signoff/dlc_bank_eco.toml --release
+	signoff run signoff/dlc_top_eco.toml --release
 
 # ---- Pictures for the run records
 
