@@ -270,9 +270,12 @@ mixes, and the ``ID`` revision tells you which one a part carries: 0x01 before
 the ECO and 0x02 after it. Software that depends on the order of run words
 across sets must read the revision.
 
-``eco/README.rst`` lists the ECO's other targets. The ``[frozen]`` tables of
-both ECO configurations are still comments, to be filled from the first
-layout ECO's cell names.
+``eco/README.rst`` lists the ECO's other targets. The ``[frozen]`` table of
+each ECO configuration names the frozen routed database it starts from and
+what may change: at the bank the cones, spares and fillers of the two hash
+fences and the repair cells on their nets, at the top the revision tie cells
+and the two gates that read them. Those names are the frozen build's, so a
+frozen database built from other sources needs the table taken again.
 
 
 Hand-off
@@ -280,9 +283,8 @@ Hand-off
 
 ``make handoff`` copies the views of both levels into ``build/handoff``, in one
 folder per design and level: ``frozen/dlc_bank``, ``frozen/dlc_top``,
-``eco/dlc_bank`` and ``eco/dlc_top``. It hands off the frozen design unless
-you name the designs, for example ``make handoff HANDOFF_DESIGNS="frozen
-eco"``.
+``eco/dlc_bank`` and ``eco/dlc_top``. It hands off both designs unless you
+name one, for example ``make handoff HANDOFF_DESIGNS=frozen``.
 
 ==========================  ====================================================
 File                        Content
@@ -304,9 +306,8 @@ and the file names the register clock pin whose arrival stands for it as the
 reference pin of each input and output delay. The SDC reads no other file, and
 ``make`` fails if it does.
 
-The ECO'd top has no rule yet for its LEF and Liberty, so ``make handoff``
-stops at them when you name the ECO design. The budgets and the run records
-are not copied. They are in the Plan and in ``runs/``.
+The budgets and the run records are not copied. They are in the Plan and in
+``runs/``.
 
 Every view is built by ``make`` from a clean checkout with the installed
 tools. The bank is built before the top.
@@ -319,14 +320,18 @@ Target                     Builds
 ``make layout``            both levels through placement
 ``make final-bank``        the bank to GDS
 ``make abstract-bank``     the bank's LEF and Liberty views
-``make final-top``         the top to GDS
+``make final-top``         the top to GDS, through its fix stage on the
+                           routed wires
 ``make eco-bank``          the ECO'd bank, from the frozen bank's database
 ``make eco-top``           the ECO'd top, from the frozen top's database
 ``make model``             the Murphi models, run outside continuous
                            integration
-``make signoff``           both frozen levels to GDS, then the sign-off
-                           command on the bank and the top and the
-                           project's own checks
+``make signoff``           both frozen levels and the ECO'd ones to GDS,
+                           the sign-off command on the bank, the top, the
+                           ECO'd bank and the ECO'd top, and the project's
+                           own checks on both assemblies
+``make release``           the sign-off command's release runs on the
+                           ECO'd levels, after ``make signoff``
 ``make handoff``           the hand-off views above, in ``build/handoff``
 =========================  ==================================================
 
