@@ -62,9 +62,13 @@ regenerated cases. Run ``make eco-src`` first::
    make eco-src
    signoff run signoff/dlc_bank_eco.toml --only lock,design,bench --out build/so_eco_b
 
-The ``[frozen]`` table of each configuration is still a comment. Its
-exceptions are the names of the fences' cells and fillers at the bank and of
-the revision's tie cells at the top, as the first layout ECO prints them.
+The ``[frozen]`` table of each configuration names the frozen routed database
+that the ECO starts from, what must not change, and the cells that may: at the
+bank the old cones of the two fences and the repair cells on their nets, at
+the top the revision's tie cells and the two gates that read them. The names
+are those of the frozen build, as the ECO stages printed them. ``make
+eco-bank`` and ``make eco-top`` build both levels, ``make signoff`` signs them
+off after the frozen ones, and ``make release`` gives their release runs.
 
 Changing the patch
 ------------------
