@@ -179,3 +179,35 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 66,451 top die
      - ``r13_fix_stage.rst``
+   * - R14
+     - all four
+     - GDS from a clean checkout, frozen and ECO'd, full sign-off, release runs, project checks on both assemblies
+     - bank +183, top +51.1, ECO bank +159, ECO top +51.1, flat +35.7
+     - 0
+     - bank +15.6, top +15.0, ECO bank +14.1, ECO top +15.0, flat +15.7, ECO flat +14.5
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r14_release.rst``
+
+Pictures
+--------
+
+Drawn by ``make run-pictures`` and ``make run-picture-eco`` from the routed
+databases of run R14 (the bank's pictures are unchanged since R11).
+
+.. image:: img/dlc_bank_final.png
+   :width: 300
+   :alt: routed frozen bank
+
+.. image:: img/dlc_bank_eco_final.png
+   :width: 300
+   :alt: routed ECO'd bank
+
+.. image:: img/dlc_top_final.png
+   :width: 600
+   :alt: routed frozen top
+
+.. image:: img/dlc_top_eco_final.png
+   :width: 600
+   :alt: routed ECO'd top

@@ -35,7 +35,7 @@ dlc_top,bench_cycles,7568
 dlc_top,bench_records_per_kcycle,4000
 dlc_top,bench_window_end_ns,5713
 dlc_top,bench_window_start_ns,833
-dlc_top,cell_area_um2,7016.16
+dlc_top,cell_area_um2,7015.79
 dlc_top,core_area_um2,65327.6
 dlc_top,die_area_um2,66450.9
 dlc_top,excepted_endpoints,252
@@ -44,7 +44,24 @@ dlc_top,hold_slack_ns,0.015011
 dlc_top,max_delays_ns,1.25
 dlc_top,period_ns,1.25
 dlc_top,power_mw,191.865
-dlc_top,setup_slack_ns,0.000766
+dlc_top,setup_slack_ns,0.051097
 dlc_top,synth_cells,35601
 dlc_top,timed_endpoints,31784
-dlc_top,wire_length_um,368152
+dlc_top,wire_length_um,368148
+dlc_top_eco,bench_cycles,7344
+dlc_top_eco,bench_records_per_kcycle,4000
+dlc_top_eco,bench_window_end_ns,5489
+dlc_top_eco,bench_window_start_ns,833
+dlc_top_eco,cell_area_um2,7015.79
+dlc_top_eco,core_area_um2,65327.6
+dlc_top_eco,die_area_um2,66450.9
+dlc_top_eco,excepted_endpoints,252
+dlc_top_eco,exceptions,12
+dlc_top_eco,hold_slack_ns,0.015011
+dlc_top_eco,max_delays_ns,1.25
+dlc_top_eco,period_ns,1.25
+dlc_top_eco,power_mw,191.817
+dlc_top_eco,setup_slack_ns,0.051097
+dlc_top_eco,synth_cells,35935
+dlc_top_eco,timed_endpoints,31784
+dlc_top_eco,wire_length_um,368148
