@@ -905,16 +905,20 @@ As built
 
 The frozen design was built to GDS at both levels (run R6 in ``runs/``), and
 the bank was built again with its hash regions sized for the later hash (run
-R10). The sections above give the built figures. This section lists what
-differs from the first plan and why.
+R10) and at 6% placement growth (run R11). The last build, from a clean
+checkout, is run R14. The sections above give the figures of the run they
+name. This section lists what differs from the first plan and why.
 
 =====================================  ===============  ==========================
 Item                                   First plan       Built
 =====================================  ===============  ==========================
 Bank cells, after scan and growth      3,100 um2        3,952 um2 (run R6)
 Bank outline                           96.5 x 88.0 um   105.25 x 98.28 um (run R6),
-                                                        105.52 x 98.28 um (run R10)
-Die                                    285 x 198 um     302.51 x 219.51 um (run R6)
+                                                        105.52 x 98.28 um (run R10),
+                                                        105.35 x 98.28 um (run R14)
+Die                                    285 x 198 um     302.51 x 219.51 um (run R6),
+                                                        302.72 x 219.51 um (run R14)
+Clock insertion over both levels       600 ps at most   431.8 ps at SS (run R14)
 Channel between the banks of a column  10 um            10.8 um, 10.97 um placed
                                                         (run R6)
 Balance point of the clock             500 ps           377 ps (run R6)
