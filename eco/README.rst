@@ -63,10 +63,17 @@ regenerated cases. Run ``make eco-src`` first::
    signoff run signoff/dlc_bank_eco.toml --only lock,design,bench --out build/so_eco_b
 
 The ``[frozen]`` table of each configuration names the frozen routed database
-that the ECO starts from, what must not change, and the cells that may: at the
-bank the old cones of the two fences and the repair cells on their nets, at
-the top the revision's tie cells and the two gates that read them. The names
-are those of the frozen build, as the ECO stages printed them. ``make
+that the ECO starts from, what must not change, and the cells that may. At the
+bank these are the old cones of the two fences and the repair cells on their
+nets, named as the frozen build names them. At the top the ECO stage writes the
+list itself, into ``build/dlc_top_eco/frozen_except.toml``, which the
+configuration includes: the two tie cells that it makes again, by their own
+names, and the cells that read their nets, found by connectivity. The nets stay
+as they are, but each tie master has its own output pin name, so every reader's
+input is driven by another pin, and the frozen netlist comparison counts the
+reader as changed. Because the readers are found in the database, a new
+synthesis of the top, which renames its gates, needs no change to the table.
+``eco_cells.rpt`` lists every changed cell and each reader with its pin. ``make
 eco-bank`` and ``make eco-top`` build both levels, ``make signoff`` signs them
 off after the frozen ones, and ``make release`` gives their release runs.
 

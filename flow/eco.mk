@@ -12,7 +12,11 @@ eco_top_env = FLOW_LEVEL=dlc_top FLOW_RESULTS=build/dlc_top_eco FLOW_SDC=$(FLOW_
   FLOW_BLOCKS=$(ECO_BLOCKS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_TEST_INPUTS_FREE=1
 
 .PHONY: eco-top
-eco-top: build/dlc_top_eco/final.odb build/dlc_top_eco/final.gds
+eco-top: build/dlc_top_eco/final.odb build/dlc_top_eco/final.gds build/dlc_top_eco/frozen_except.toml
+
+# the ECO stage lists the cells it changed for the frozen comparison
+build/dlc_top_eco/frozen_except.toml: build/dlc_top_eco/5_route.odb
+	@test -s $@ || { echo "eco: $@ was not written"; exit 1; }
 
 # point the top's block folder at the ECO'd bank
 $(ECO_BLOCKS)/dlc_bank/dlc_bank_slow.lib: $(ECO_BANK_VIEWS)

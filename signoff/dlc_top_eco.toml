@@ -1,5 +1,5 @@
 # Top level sign-off after the set-index hash ECO
-include = ["signoff/dlc_top.limits.toml", "signoff/dlc_top_power.toml"]
+include = ["signoff/dlc_top.limits.toml", "signoff/dlc_top_power.toml", "build/dlc_top_eco/frozen_except.toml"]
 design = "designs/dlc_top_eco.json"
 
 [files]
@@ -10,12 +10,12 @@ gds = "build/dlc_top_eco/final.gds"
 # The top's ECO changes only the tie cells of the ID revision, in place, and
 # takes the ECO'd banks, whose outline, pins and abstract stay as they were.
 # Every other cell and connection of the top stays, and so does every place.
+# The ECO stage writes the except list into the included file: the tie cells
+# it made again, and the cells that read their nets, found by connectivity.
 [frozen]
 start = "build/dlc_top/final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The two gates that read bits 0 and 1 are named as this frozen build names them.
-except = ["u_regs.u_revision_bit_*", "_38219_", "_38255_"]
-reason = "the revision field of ID changes from 0x01 to 0x02, so the tie cells of bits 0 and 1 are made again as the other master, under their own names and in their own places, and the gates that read them, _38219_ (bit 0) and _38255_ (bit 1), take the new cells' output pins"
+reason = "the revision field of ID changes from 0x01 to 0x02, so the tie cells of bits 0 and 1 are made again as the other master, under their own names and in their own places, on their own nets; the cells that read those nets keep their connections, but their inputs are now driven by the other master's output pin"
 
 [[mode]]
 name = "func"

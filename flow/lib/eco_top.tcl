@@ -26,6 +26,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 global_route -start_incremental
 
 set changed_nets {}
+set frozen_except {}
 foreach inst $ties {
   if {![regexp {(\d+)[^0-9]*$} [$inst getName] -> bit]} {
     error "eco: no bit index in [$inst getName]"
@@ -42,6 +43,23 @@ foreach inst $ties {
   set iterm [$inst findITerm [dict get $tie_pins $master]]
   set net [$iterm getNet]
   set name [$inst getName]
+  lappend frozen_except $name
+
+  # The net stays, but its driver pin changes name with the master, so the
+  # frozen netlist sees each reader's input change: list the readers.
+  set readers 0
+  foreach reader [$net getITerms] {
+    set reader_inst [$reader getInst]
+    if {$reader_inst eq $inst} {
+      continue
+    }
+    puts $report [format "revision bit %d: reader %s pin %s" $bit [$reader_inst getName] [[$reader getMTerm] getName]]
+    lappend frozen_except [$reader_inst getName]
+    incr readers
+  }
+  if {$readers == 0} {
+    error "eco: nothing reads [$net getName]"
+  }
   lassign [$inst getLocation] x y
   set orientation [$inst getOrient]
   set status [$inst getPlacementStatus]
@@ -61,6 +79,14 @@ foreach inst $ties {
   lappend changed_nets $net
 }
 puts $report "cells changed in place: [llength $changed_nets], cells added: 0, cells removed: 0"
+
+# write the changed tie cells and their readers for the frozen comparison
+set channel [open $results_dir/frozen_except.toml w]
+puts $channel "# Cells that the revision ECO changed, written by its stage: the tie cells made"
+puts $channel "# again as the other master, and the cells that read their nets"
+puts $channel "\[frozen\]"
+puts $channel "except = \[[join [lmap name [lsort -unique $frozen_except] {format {"%s"} [string map {\\ \\\\ \" \\\"} $name]}] {, }]\]"
+close $channel
 
 # route only the changed nets again
 foreach net $changed_nets {
