@@ -76,3 +76,30 @@ build/dlc_top_eco/dlc_top_%.lib: build/dlc_top_eco/top_abstract_%.stamp
 build/dlc_top_eco/dlc_top.lef: build/dlc_top_eco/dlc_top_slow.lib
 
 .PRECIOUS: build/dlc_top_eco/top_abstract_%.stamp build/dlc_top_eco/dlc_top_%.lib
+
+# ---- Figures of the integration notes, from the hand-off views of one design
+
+# The clock, the bank crossings and the bank's outline and pin map, measured on
+# the files that make handoff wrote, with the project's clock and flat timing
+# scripts. Each SPEF copy holds the same extraction, so the slow one serves both
+# corners. The ECO'd bank keeps the frozen floorplan, whose log gives the pin
+# groups' shares of the band.
+HANDOFF_FIGURES_DESIGN ?= eco
+handoff_figures_dir = $(HANDOFF)/figures_$(HANDOFF_FIGURES_DESIGN)
+handoff_view = $(HANDOFF)/$(HANDOFF_FIGURES_DESIGN)/$(1)
+HANDOFF_FIGURES_SETTINGS = CHECKS_DIR=$(handoff_figures_dir) \
+  CHECK_BANK_NETLIST=$(call handoff_view,dlc_bank/final.v) CHECK_BANK_SPEF=$(call handoff_view,dlc_bank/dlc_bank_slow.spef) \
+  CHECK_TOP_NETLIST=$(call handoff_view,dlc_top/final.v) CHECK_TOP_SPEF=$(call handoff_view,dlc_top/dlc_top_slow.spef) \
+  CHECK_MODES=func
+
+.PHONY: handoff-figures
+handoff-figures: handoff-$(HANDOFF_FIGURES_DESIGN)-dlc_bank handoff-$(HANDOFF_FIGURES_DESIGN)-dlc_top
+	@mkdir -p $(handoff_figures_dir)
+	$(MAKE) check-clock check-clock-bank check-flat $(HANDOFF_FIGURES_SETTINGS)
+	python3 -B scripts/bank_clock_pins.py \
+	  $(foreach corner,slow fast,--corner $(corner) $(handoff_figures_dir)/clock/dlc_top_$(corner).log $(handoff_figures_dir)/clock/dlc_bank_$(corner).log) \
+	  | tee $(handoff_figures_dir)/bank_clock_pins.log
+	python3 -B scripts/lef_pins.py $(call handoff_view,dlc_bank/dlc_bank.lef) --macro dlc_bank \
+	  --groups-from flow/dlc_bank/setup.tcl --pin clk | tee $(handoff_figures_dir)/bank_pins.log
+	@echo "handoff figures: the floorplan's share of the pin band for each group"
+	grep '^pins: ' build/dlc_bank/2_floorplan.log | tee $(handoff_figures_dir)/bank_pin_shares.log
