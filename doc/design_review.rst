@@ -8,7 +8,7 @@ the fix made in the plan, and the bench run or flow run that is to cover it.
 Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
 Rows E1 to E4 come from the review of the set-index hash ECO, which read the
 replacement mix, the ECO method and the hand-off against the requirements and
-the built design. Bench runs are named by their ``+test=`` value. Every bench
+the built design. Row F1 comes from a bench run added after release 1.0. Bench runs are named by their ``+test=`` value. Every bench
 run named here passes in the sign-off command's bench check at both levels,
 and ``runs/`` records the layout runs.
 
@@ -215,3 +215,20 @@ and ``runs/`` records the layout runs.
        cell report lists the patched instances.
      - the ECO stage's cell report and the equivalence check of the ECO'd
        bank against the patched RTL. Neither is recorded in a run yet.
+   * - F1
+     - Spills into one bitmap SRAM in every cycle of a small round's drain,
+       one page per word of that SRAM and each in a region of its own, within
+       the limit of two distinct regions per cycle. Each of the walk's 256
+       words in that SRAM waited about six refused cycles for its forced
+       slot, the walk took 2,549 cycles instead of 1,024, and the
+       end-of-round word came 2,576 list cycles after completion, against a
+       drain time of 2,416 that had no term for the region walk. That SRAM
+       absorbed about 0.43 spills per cycle, since each word takes a
+       read-modify-write of two cycles.
+     - moderate
+     - The Interface, section Drain time, adds the term
+       min(7 (S + 32), 7168): each spill of the newer round can delay the
+       walk by at most seven cycles, and no word waits longer than seven. The
+       design is unchanged.
+     - ``test=walk``, which also fails when the walk's wait count is
+       inverted (top mutant 28)

@@ -531,11 +531,13 @@ completion, counting only the cycles in which ``list_ready`` is high:
 
 .. code-block:: text
 
-   T = 1100 + R + 2 U + min(L + 176, 1792)
+   T = 1100 + R + 2 U + min(L + 176, 1792) + min(7 (S + 32), 7168)
 
    R   region words of the round
    U   run words of the round
    L   page records accepted from completion to the end-of-round word
+   S   spills of the newer round's page records that the banks still hold at
+       completion or accept from completion to the end-of-round word
 
 With its table slots free, each bank walks its 256 sets at one set every four
 cycles, two sets at a time through the table pipeline, the inverse mix and the
@@ -545,6 +547,17 @@ and one cycle of the banks' word streams, and each lookup that takes the
 walk's table slot one cycle, at most seven for each set because the drain
 takes at least one slot in eight. The 176 counts the records that the four
 banks may still hold at completion, 44 credits each.
+
+The last term is the region walk's. It reads the bitmap's 1,024 words at one
+word per cycle while no spill lands in the SRAM that it reads. A spill that
+lands there takes that SRAM's slot first, so each spill can delay the walk,
+by at most seven cycles, and no word waits longer than seven, because the walk
+takes at least one slot in eight. The 32 counts the spills that the top may
+hold at completion, seven for each bank and four on their way to the SRAMs.
+Which records spill follows from the order of acceptance (section Tables and
+spills), so you can count *S* from the records you send. Where a drain frees
+ways while records of the newer round arrive, count every record that may
+spill.
 
 
 Registers

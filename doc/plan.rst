@@ -196,8 +196,11 @@ covers 64 GB, 32,768 regions with two slot bits each, in 1,024 words of 64 bits.
 The words are interleaved over the four SRAMs by the low bits of the word
 index. Spills to one word are combined into one read-modify-write, which is
 ordered with the region walk's clear of the same word. The walk takes at least
-one SRAM slot in eight while spills arrive. The bitmap sustains two distinct
-regions per cycle.
+one SRAM slot in eight while spills arrive, so spills that keep one SRAM busy
+can hold each of its walk words for up to seven cycles, which the drain time of
+the Interface allows for. The bitmap sustains two distinct regions per cycle
+where they spread over its SRAMs. Spills to distinct words of one SRAM are
+taken at one every two cycles, the length of a read-modify-write.
 
 
 Bank ports
