@@ -75,6 +75,7 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=drain",
+      "+test=walk",
       "+test=regs",
       "+test=random +seed=1"
     ],

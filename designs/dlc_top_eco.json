@@ -75,6 +75,7 @@
       "+test=reset_reg +cases=build/eco/src/tests/cases/",
       "+test=reset_both +cases=build/eco/src/tests/cases/",
       "+test=drain +cases=build/eco/src/tests/cases/",
+      "+test=walk +cases=build/eco/src/tests/cases/",
       "+test=regs +cases=build/eco/src/tests/cases/",
       "+test=random +seed=1 +cases=build/eco/src/tests/cases/"
     ],

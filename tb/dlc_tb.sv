@@ -233,7 +233,11 @@ module dlc_tb;
   logic model_older_valid [0:1];
   longint model_last_pass_cycle [0:1];
   logic model_last_pass_exact [0:1];
+  longint model_arm_cycle [0:1];
+  logic [15:0] model_drained_round = 16'h0;
+  logic model_drained_valid = 1'b0;
   logic alternate_active = 1'b0;
+  longint window_open_cycle = 0;
   logic end_word_in_window = 1'b0;
 
   // staging cuts and written flags
@@ -341,6 +345,39 @@ module dlc_tb;
     return load;
   endfunction
 
+  // Tell whether a page record can meet a full set. Pages of the older round count until
+  // its end-of-round word, because the record may reach its set before the drain frees
+  // their way.
+  function automatic logic spill_possible(input logic [15:0] round_number, input logic [39:0] frame);
+    bit [49:0] key;
+    logic [15:0] age;
+    logic older_open;
+    logic placeholder;
+    int others;
+    older_open = !model_drained_valid || model_drained_round - (round_number - 16'd1) >= 16'h8000;
+
+    // Start from a placeholder entry, because next() needs a key that exists.
+    others = 0;
+    key = {bank_of(frame), set_of(frame), 40'h0};
+    placeholder = !page_last_round.exists(key);
+    if (placeholder) begin
+      page_last_round[key] = round_number + 16'h4000;
+    end
+    while (key[49:40] == {bank_of(frame), set_of(frame)} && others < 4) begin
+      age = round_number - page_last_round[key];
+      if (key[39:0] != frame && (age == 16'd0 || age == 16'hFFFF || (age == 16'd1 && older_open))) begin
+        others = others + 1;
+      end
+      if (page_last_round.next(key) == 0) begin
+        break;
+      end
+    end
+    if (placeholder) begin
+      page_last_round.delete({bank_of(frame), set_of(frame), 40'h0});
+    end
+    return others >= 4;
+  endfunction
+
   // clear the round model
   function automatic void model_reset_state();
     for (int copy = 0; copy < 2; copy++) begin
@@ -355,7 +392,10 @@ module dlc_tb;
       model_older_valid[copy] = 1'b0;
       model_last_pass_cycle[copy] = 0;
       model_last_pass_exact[copy] = 1'b0;
+      model_arm_cycle[copy] = cycle;
     end
+    model_drained_round = 16'h0;
+    model_drained_valid = 1'b0;
     for (int source = 0; source < 16; source++) begin
       staging_cut[source] = 16'h0;
     end
@@ -396,6 +436,7 @@ module dlc_tb;
     model_older_valid[to] = model_older_valid[from];
     model_last_pass_cycle[to] = model_last_pass_cycle[from];
     model_last_pass_exact[to] = model_last_pass_exact[from];
+    model_arm_cycle[to] = model_arm_cycle[from];
   endfunction
 
   function automatic logic all_passed(input int copy);
@@ -444,6 +485,9 @@ module dlc_tb;
     end
     model_last_pass_cycle[copy] = cycle;
     model_last_pass_exact[copy] = 1'b0;
+
+    // Take the start of the register access, because the arm acts at an edge inside it.
+    model_arm_cycle[copy] = alternate_active ? window_open_cycle : cycle;
   endfunction
 
   // change the source mask in one model copy
@@ -516,6 +560,13 @@ module dlc_tb;
     end else begin
       expected_records = expected_records + 1;
       pages_accepted_total = pages_accepted_total + 1;
+
+      // count the records that can spill, before the page joins its set
+      if (spill_possible(round_before, record[39:0]) ||
+          (round_after != round_before && spill_possible(round_after, record[39:0]))) begin
+        possible_spills_total = possible_spills_total + 1;
+      end
+
       if (round_before == round_after) begin
         key = {round_before, record[39:0]};
         if (same_cycle_key.exists(key) && same_cycle_key[key] == accept_cycle) begin
@@ -552,6 +603,7 @@ module dlc_tb;
   function automatic void open_window();
     copy_model(0, 1);
     alternate_active = 1'b1;
+    window_open_cycle = cycle;
     end_word_in_window = 1'b0;
     window_frame.delete();
     window_round_before.delete();
@@ -613,6 +665,8 @@ module dlc_tb;
   longint ready_high_through [longint];
   longint pages_through [longint];
   longint pages_accepted_total = 0;
+  longint possible_spills_through [longint];
+  longint possible_spills_total = 0;
   longint ready_high_total = 0;
 
   // traffic generators
@@ -624,6 +678,7 @@ module dlc_tb;
   localparam int TRAFFIC_FAST_SOURCE = 5;
   localparam int TRAFFIC_SPILL_REGIONS = 6;
   localparam int TRAFFIC_POOL = 7;
+  localparam int TRAFFIC_WALK_SPILLS = 8;
   int generator = TRAFFIC_NONE;
   longint generator_count = 0;
   longint generator_limit = 0;
@@ -639,6 +694,11 @@ module dlc_tb;
   logic generator_parity_only = 1'b0;
   logic [39:0] recent_frames [0:63];
   logic [39:0] pool_frames [$];
+
+  // spill pages taken in turn, and the round they spill in
+  logic [39:0] spill_pages [$];
+  int spill_page_next = 0;
+  logic [15:0] spill_round = 16'h0;
 
   // make records with each source's next sequence
   function automatic logic [63:0] take_page(input int source, input logic [39:0] frame);
@@ -750,6 +810,16 @@ module dlc_tb;
         TRAFFIC_POOL: begin
           records[lane] = take_page(generator_source, pool_frames[random_below(pool_frames.size())]);
           bundle.valid[lane] = 1'b1;
+        end
+        TRAFFIC_WALK_SPILLS: begin
+          if (lane < 2) begin
+            frame = spill_pages[spill_page_next];
+            spill_page_next = (spill_page_next + 1) % spill_pages.size();
+            records[lane] = take_page(generator_source + lane, frame);
+            forbidden_run_page[{spill_round, frame}] = 1'b1;
+            required_region[{spill_round, frame[23:9]}] = 1'b1;
+            bundle.valid[lane] = 1'b1;
+          end
         end
         TRAFFIC_SPILL_REGIONS: begin
           if (lane < 2) begin
@@ -963,23 +1033,33 @@ module dlc_tb;
   endfunction
 
   // Time the drain from 10 cycles after the last pass, the earliest completion, because the
-  // ports do not show completion itself. The count can only come out longer than the true
-  // one, so the check is at least as strict as the bound.
+  // ports do not show completion itself. The list_ready cycles and the records counted for
+  // L and S can then only come out larger than from the true completion.
   function automatic void check_drain_time(input logic [15:0] round_number);
     longint start;
+    longint arm;
     longint ready_cycles;
     longint lookups;
     longint waits;
+    longint spills_held;
+    longint spills_later;
+    longint spills;
+    longint walk_waits;
     longint bound;
     start = -1;
+    arm = -1;
     for (int copy = 0; copy < 2; copy++) begin
       if (model_older_valid[copy] && (copy == 0 || alternate_active)) begin
         if (start < 0 || model_last_pass_cycle[copy] + 10 < start) begin
           start = model_last_pass_cycle[copy] + 10;
         end
+        if (arm < 0 || model_arm_cycle[copy] < arm) begin
+          arm = model_arm_cycle[copy];
+        end
       end
     end
-    if (start < 0 || !ready_high_through.exists(start) || !pages_through.exists(start)) begin
+    if (start < 0 || !ready_high_through.exists(start) || !pages_through.exists(start) ||
+        !possible_spills_through.exists(start) || !possible_spills_through.exists(arm)) begin
       note($sformatf("round %0d: drain not timed, as its earliest completion is not in the run's record", round_number));
       return;
     end
@@ -988,9 +1068,25 @@ module dlc_tb;
     ready_cycles = ready_high_total - ready_high_through[start];
     lookups = pages_accepted_total - pages_through[start] + DRAIN_HELD_RECORDS;
     waits = (lookups < DRAIN_WAIT_CYCLES) ? lookups : DRAIN_WAIT_CYCLES;
-    bound = DRAIN_BASE_CYCLES + stream_regions + DRAIN_CYCLES_PER_RUN * stream_runs + waits;
-    note($sformatf("round %0d drained in %0d cycles with list_ready high (%0d in all), bound %0d", round_number,
-                   ready_cycles, cycle + 1 - start, bound));
+
+    // The banks hold only records of the newer round at completion, all accepted since its
+    // arm, and no more than they have credits for. Which of them are still held is not
+    // known, so every record since the arm that can spill counts, up to that number.
+    spills_held = possible_spills_through[start] - possible_spills_through[arm];
+    if (spills_held > DRAIN_HELD_RECORDS) begin
+      spills_held = DRAIN_HELD_RECORDS;
+    end
+
+    // count the spills that can hold up the region walk
+    spills_later = possible_spills_total - possible_spills_through[start];
+    spills = spills_held + spills_later;
+    walk_waits = DRAIN_CYCLES_PER_SPILL * (spills + DRAIN_HELD_SPILLS);
+    if (walk_waits > DRAIN_WALK_CYCLES) begin
+      walk_waits = DRAIN_WALK_CYCLES;
+    end
+    bound = DRAIN_BASE_CYCLES + stream_regions + DRAIN_CYCLES_PER_RUN * stream_runs + waits + walk_waits;
+    note($sformatf("round %0d drained in %0d cycles with list_ready high (%0d in all), bound %0d, S %0d (%0d held), walk %0d",
+                   round_number, ready_cycles, cycle + 1 - start, bound, spills, spills_held, walk_waits));
     if (ready_cycles > bound) begin
       fail($sformatf("round %0d: end-of-round word %0d list_ready cycles after completion, over the bound of %0d",
                      round_number, ready_cycles, bound));
@@ -1106,6 +1202,8 @@ module dlc_tb;
         stream_active = 1'b0;
         end_words_seen = end_words_seen + 1;
         last_end_round = round_number;
+        model_drained_round = round_number;
+        model_drained_valid = 1'b1;
         last_end_cycle = cycle + 1;
         sent_rounds = sent_rounds + 1;
       end
@@ -1267,6 +1365,7 @@ module dlc_tb;
     end
     ready_high_through[cycle + 1] = ready_high_total;
     pages_through[cycle + 1] = pages_accepted_total;
+    possible_spills_through[cycle + 1] = possible_spills_total;
   end
 
   // register port
@@ -2810,6 +2909,210 @@ module dlc_tb;
     wait_round_end(split_closing, split_ends_before, timeout);
   endtask
 
+  // Stop the spills of a drain whose walk never gets its slot, so that the run ends.
+  localparam int WALK_SPILL_CYCLES = 14000;
+
+  // Drain the older round while the newer one spills into one bitmap SRAM in nearly
+  // every cycle. Four sets that are empty in every bank first take four pages of the
+  // newer round each. The older round's drain frees none of their ways, so every later
+  // page of them spills. There is one spill page for each word of the SRAM, each in a
+  // region of its own, and the banks take them in turn, so no filter drops them and no
+  // two spills share a read-modify-write. Each walk word of the SRAM then meets a spill
+  // on its insert port in every cycle, and only the forced slot lets it go. The older
+  // round is kept small, so that the drain time comes closest to its bound.
+  task automatic check_walk_under_spills();
+    bit used [bit [14:0]];
+    bit target [bit [7:0]];
+    logic [7:0] sets [$];
+    logic [39:0] fills [$];
+    logic [39:0] pages [$];
+    logic [7:0] set;
+    logic [39:0] frame;
+    logic [63:0] records [0:3];
+    logic [35:0] base;
+    logic [14:0] region;
+    logic [7:0] word;
+    logic [4:0] first_region;
+    logic [4:0] low_region;
+    logic [15:0] older;
+    logic [15:0] newer;
+    logic [1:0] ram;
+    logic [1:0] older_bank;
+    logic [3:0] valid;
+    logic set_empty;
+    logic found;
+    longint ends_before;
+    longint accepted_before;
+    longint low_before;
+    longint cycle_before;
+    int even_sets;
+    int odd_sets;
+    int lane;
+    int result;
+    int waited;
+    wait_no_older(20000);
+    older = model_newest[0];
+    newer = older + 16'd1;
+    ram = 2'(random_below(4));
+    note($sformatf("round %0d drained while round %0d spills into bitmap SRAM %0d", older, newer, ram));
+
+    // log a few pages of the older round, then fill a set of one bank and spill from it
+    for (int index = 0; index < 8; index++) begin
+      pages.push_back(random_frame_below_64g());
+    end
+    push_pages(pages, 0);
+    wait_traffic_idle(20, 4000);
+    older_bank = 2'(random_below(4));
+    set = empty_set(older_bank);
+    for (int index = 0; index < 4; index++) begin
+      frame = page_in_new_region(older_bank, set, used);
+      records[index] = take_page(index, frame);
+      required_run_page[{older, frame}] = 1'b1;
+    end
+    push_bundle(4'b1111, records[0], records[1], records[2], records[3], 0);
+    for (int index = 0; index < 6; index++) begin
+      frame = page_in_new_region(older_bank, set, used);
+      push_bundle(4'b0001, take_page(0, frame), 64'h0, 64'h0, 64'h0, 0);
+      forbidden_run_page[{older, frame}] = 1'b1;
+      required_region[{older, frame[23:9]}] = 1'b1;
+    end
+    wait_traffic_idle(20, 4000);
+
+    // pick two even and two odd sets that hold no page of either round in any bank
+    even_sets = 0;
+    odd_sets = 0;
+    set = 8'(random_below(256));
+    for (int index = 0; index < 256 && sets.size() < 4; index++) begin
+      set_empty = 1'b1;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (set_load(newer, 2'(bank), set) != 0) begin
+          set_empty = 1'b0;
+        end
+      end
+      if (set_empty && set[0] && odd_sets < 2) begin
+        odd_sets = odd_sets + 1;
+        sets.push_back(set);
+      end else if (set_empty && !set[0] && even_sets < 2) begin
+        even_sets = even_sets + 1;
+        sets.push_back(set);
+      end
+      set = set + 8'd1;
+    end
+    if (sets.size() < 4) begin
+      fail($sformatf("only %0d sets are empty in every bank", sets.size()));
+      return;
+    end
+    foreach (sets[index]) begin
+      target[sets[index]] = 1'b1;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int page = 0; page < 4; page++) begin
+          fills.push_back(page_in_new_region(2'(bank), sets[index], used));
+        end
+      end
+    end
+
+    // Search each word of the SRAM for a page of one of the sets. The sets come from
+    // the bench's own mix, so the search holds for either revision.
+    spill_pages.delete();
+    for (int address = 0; address < 256; address++) begin
+      word = 8'(address);
+      first_region = 5'(random_below(32));
+      found = 1'b0;
+      for (int index = 0; index < 32 && !found; index++) begin
+        low_region = first_region + 5'(index);
+        region = {word, ram, low_region};
+        if (used.exists(region)) begin
+          continue;
+        end
+        for (int offset = 0; offset < 32 && !found; offset++) begin
+          base = {16'h0, region, 5'(offset)};
+          if (target.exists(group_set(base))) begin
+            frame = with_bank({base, 2'(random_below(4)), 2'b00}, 2'(address % 4));
+            spill_pages.push_back(frame);
+            used[region] = 1'b1;
+            found = 1'b1;
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("no page of sets %0d %0d %0d %0d in word %0d of SRAM %0d", sets[0], sets[1], sets[2], sets[3],
+                       address, ram));
+        return;
+      end
+    end
+    note($sformatf("sets %0d %0d %0d %0d, one spill page in each of the %0d words of SRAM %0d", sets[0], sets[1], sets[2],
+                   sets[3], spill_pages.size(), ram));
+
+    // arm the newer round and pass every source but 15
+    write_cuts_ahead(0);
+    ends_before = end_words_seen;
+    arm_round(newer, ARM_ARMED, result);
+    lane = 0;
+    valid = 4'b0000;
+    for (int source = 0; source < 15; source++) begin
+      records[lane] = take_marker(source);
+      valid[lane] = 1'b1;
+      lane = lane + 1;
+      if (lane == 4 || source == 14) begin
+        push_bundle(valid, records[0], records[1], records[2], records[3], 0);
+        lane = 0;
+        valid = 4'b0000;
+        for (int index = 0; index < 4; index++) begin
+          records[index] = 64'h0;
+        end
+      end
+    end
+
+    // fill the sets with pages of the newer round
+    for (int index = 0; index < fills.size(); index = index + 4) begin
+      for (int page = 0; page < 4; page++) begin
+        records[page] = take_page(page, fills[index + page]);
+        required_run_page[{newer, fills[index + page]}] = 1'b1;
+      end
+      push_bundle(4'b1111, records[0], records[1], records[2], records[3], 0);
+    end
+    wait_traffic_idle(20, 4000);
+    if (end_words_seen != ends_before) begin
+      fail($sformatf("round %0d ended before its last source passed", older));
+    end
+
+    // pass source 15, then offer two spill pages per cycle until the older round is out
+    spill_round = newer;
+    spill_page_next = 0;
+    push_bundle(4'b0001, take_marker(15), 64'h0, 64'h0, 64'h0, 0);
+    generator = TRAFFIC_WALK_SPILLS;
+    generator_source = 4;
+    generator_count = 0;
+    generator_limit = 0;
+    accepted_before = accepted_total;
+    low_before = ready_low_cycles;
+    cycle_before = cycle;
+    waited = 0;
+    while (end_words_seen == ends_before && waited < WALK_SPILL_CYCLES) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    generator = TRAFFIC_NONE;
+    note($sformatf("spills of round %0d: %0d records accepted in %0d cycles from the last pass, ready low in %0d",
+                   newer, accepted_total - accepted_before, cycle - cycle_before, ready_low_cycles - low_before));
+    if (end_words_seen == ends_before) begin
+      note($sformatf("round %0d still draining after %0d cycles of spills, spills stopped", older, waited));
+    end
+    wait_round_end(older, ends_before, 20000);
+    wait_traffic_idle(20, 20000);
+  endtask
+
+  // drain in both slots with the region walk's SRAM under spills
+  task automatic run_walk();
+    watchdog_ns = 60000.0;
+    start_run();
+    for (int slot = 0; slot < 2; slot++) begin
+      check_walk_under_spills();
+    end
+    close_round(40000);
+    check_counters("end of walk");
+  endtask
+
   // run the drain case and a large drain under backpressure
   task automatic run_drain();
     logic [39:0] pages [$];
@@ -3353,6 +3656,7 @@ module dlc_tb;
       "reset_reg": run_reset_reg();
       "reset_both": run_reset_both();
       "drain": run_drain();
+      "walk": run_walk();
       "regs": run_regs();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));

@@ -47,6 +47,9 @@ package dlc_tb_pkg;
   localparam int DRAIN_CYCLES_PER_RUN = 2;
   localparam int DRAIN_HELD_RECORDS = 176;
   localparam int DRAIN_WAIT_CYCLES = 1792;
+  localparam int DRAIN_CYCLES_PER_SPILL = 7;
+  localparam int DRAIN_HELD_SPILLS = 32;
+  localparam int DRAIN_WALK_CYCLES = 7168;
 
   // set-index hash examples
   localparam int HASH_EXAMPLES = 3;
