@@ -104,7 +104,7 @@ diff -u a/tb/dlc_tb_pkg.sv b/tb/dlc_tb_pkg.sv
  
    // arm results
    localparam int ARM_NONE = 0;
-@@ -52,8 +52,8 @@
+@@ -55,8 +55,8 @@
    localparam int HASH_EXAMPLES = 3;
    localparam logic [39:0] HASH_EXAMPLE_FRAME [HASH_EXAMPLES] = '{40'h00_0000_0010, 40'h00_0001_2345, 40'h12_3456_789A};
    localparam logic [1:0] HASH_EXAMPLE_BANK [HASH_EXAMPLES] = '{2'd1, 2'd1, 2'd1};
@@ -115,7 +115,7 @@ diff -u a/tb/dlc_tb_pkg.sv b/tb/dlc_tb_pkg.sv
  
    // rotate an 18-bit half left
    function automatic logic [17:0] rotate_left(input logic [17:0] value, input int amount);
-@@ -71,9 +71,9 @@
+@@ -74,9 +74,9 @@
      logic [17:0] right2;
      left = x[35:18];
      right = x[17:0];
@@ -128,7 +128,7 @@ diff -u a/tb/dlc_tb_pkg.sv b/tb/dlc_tb_pkg.sv
      return {left1, right2};
    endfunction
  
-@@ -86,9 +86,9 @@
+@@ -89,9 +89,9 @@
      logic [17:0] right;
      left1 = y[35:18];
      right2 = y[17:0];
