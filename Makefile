@@ -101,20 +101,17 @@ ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 # ---- Sign-off and hand-off
 
 # Rebuild both levels to GDS, the hash ECO included, and run the sign-off
-# command on the bank and then the top, since a top's run needs its bank's
-# passing run, and on the ECO'd bank and then the ECO'd top. The frozen and
-# the ECO'd pair run side by side, and the project's checks on the frozen
-# assembly and on the ECO'd one alongside. Each step runs even when an earlier
-# one fails, and the target fails if any did.
+# command on the bank and the ECO'd bank side by side, then on the top and the
+# ECO'd top one after the other, since a top's run needs its bank's passing
+# run, and two top-level runs at once can exhaust a machine of 48 GB. The
+# project's checks on the frozen and on the ECO'd assembly run alongside. Each
+# step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# main figures. The runs then go one after another, so that they never write
-# their figures at once.
+# main figures. The banks' runs then go one after another too, so that no two
+# runs write their figures at once.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff_logs
-signoff_pair = signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || status=1; \
-  tail -n 1 $(SIGNOFF_LOGS)/$(1).log; \
-  signoff run signoff/$(2).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || status=1; \
-  tail -n 1 $(SIGNOFF_LOGS)/$(2).log; exit $$status
+signoff_level = signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 .PHONY: signoff
 signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -122,14 +119,16 @@ signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
 	$(MAKE) -k checks > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) checks-eco > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & checks_eco=$$!; \
 	if echo "$(SIGNOFF_ARGS)" | grep -q -- --record; then \
-	  ( status=0; $(call signoff_pair,dlc_bank,dlc_top) ) || status=1; \
-	  ( status=0; $(call signoff_pair,dlc_bank_eco,dlc_top_eco) ) || status=1; \
+	  $(call signoff_level,dlc_bank) || status=1; \
+	  $(call signoff_level,dlc_bank_eco) || status=1; \
 	else \
-	  ( status=0; $(call signoff_pair,dlc_bank,dlc_top) ) & frozen=$$!; \
-	  ( status=0; $(call signoff_pair,dlc_bank_eco,dlc_top_eco) ) & eco=$$!; \
-	  wait $$frozen || status=1; \
-	  wait $$eco || status=1; \
+	  $(call signoff_level,dlc_bank) & bank=$$!; \
+	  $(call signoff_level,dlc_bank_eco) & bank_eco=$$!; \
+	  wait $$bank || status=1; \
+	  wait $$bank_eco || status=1; \
 	fi; \
+	$(call signoff_level,dlc_top) || status=1; \
+	$(call signoff_level,dlc_top_eco) || status=1; \
 	wait $$checks || status=1; \
 	wait $$checks_eco || status=1; \
 	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
@@ -138,21 +137,19 @@ signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
 
 # The release runs: the sign-off command with its release bars on the ECO'd
 # levels, after make signoff, against the figures that runs/signoff.csv holds.
-# A release run cannot record figures, and nothing may be open. The two runs go
-# side by side, each into a folder of its own under build/release, since the
-# top's levels check reads the bank's passing run of make signoff.
+# A release run cannot record figures, and nothing may be open. Each run writes
+# into a folder of its own under build/release, and the ECO'd top's run reads
+# the ECO'd bank's passing run of make signoff. They run one after the other,
+# since a top-level run needs most of the machine's memory.
 RELEASE_OUT = build/release
 .PHONY: release
 release:
 	@mkdir -p $(RELEASE_OUT)
 	@status=0; \
 	for level in dlc_bank_eco dlc_top_eco; do \
-	  signoff run signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level > $(RELEASE_OUT)/$$level.log 2>&1 & \
-	  eval "pid_$$level=$$!"; \
+	  signoff run signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level > $(RELEASE_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(RELEASE_OUT)/$$level.log; \
 	done; \
-	wait $$pid_dlc_bank_eco || status=1; \
-	wait $$pid_dlc_top_eco || status=1; \
-	for level in dlc_bank_eco dlc_top_eco; do tail -n 1 $(RELEASE_OUT)/$$level.log; done; \
 	exit $$status
 
 # ---- Pictures for the run records
