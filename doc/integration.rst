@@ -11,6 +11,13 @@ registers are specified in the LenaDelta-DLC Interface, and the floorplan,
 clocking and budgets in the LenaDelta-DLC Plan. These notes give what the
 hand-off views do not show.
 
+Every figure in these notes comes from run R15, a ``make signoff`` of the
+release 1.0.1 build from a clean checkout (README, section Releases), and most
+of them from that run's hand-off views of the released design, the ECO'd one,
+as ``make handoff-figures`` measures them (see Hand-off). The frozen design
+differs from it only inside the banks' hash cones and in two tie cells of the
+top.
+
 
 Instantiation
 =============
@@ -41,18 +48,19 @@ Clock
 
 The block's clock tree runs from the ``clk`` pin to every flop and SRAM clock
 pin of both levels. The top's tree drives the four bank clock pins, and each
-bank has its own tree behind its pin. The figures below are from the project's
-insertion and skew script on the flat routed design of run R6. Each sink's
-arrival is taken midway between its early and late edge.
+bank has its own tree behind its pin. The figures below come from the project's
+insertion and skew script on the hand-off netlists and SPEF of both levels,
+read flat. Each sink's arrival is taken midway between its early and late
+edge.
 
 =========================================  ==========  ==========
 Figure                                     SS          FF
 =========================================  ==========  ==========
-Mean arrival of all 23,876 sinks           377 ps      219 ps
-Latest sink, late edge                     427.9 ps    250.0 ps
-Skew of all sinks                          33.1 ps     25.6 ps
-Mean arrival inside a bank, from its pin   198.4 ps    106.6 ps
-Latest bank sink from its pin, late edge   220.6 ps    121.3 ps
+Mean arrival of all 23,796 sinks           381.8 ps    223.4 ps
+Latest sink, late edge                     431.8 ps    255.5 ps
+Skew of all sinks                          31.7 ps     29.4 ps
+Mean arrival inside a bank, from its pin   199.6 ps    108.6 ps
+Latest bank sink from its pin, late edge   222.8 ps    123.4 ps
 =========================================  ==========  ==========
 
 The mean arrival is the balance point. The top's own sinks and the banks'
@@ -66,19 +74,19 @@ design less their mean arrival in the bank alone.
 =============  ============  ======================  ==========  ==========
 Instance       Orientation   Bank sinks, mean (SS)   Pin, SS     Pin, FF
 =============  ============  ======================  ==========  ==========
-``u_bank_sw``  R0            366.1 ps                167.7 ps    105.6 ps
-``u_bank_se``  MY            366.4 ps                168.0 ps    105.8 ps
-``u_bank_nw``  R0            381.6 ps                183.2 ps    119.6 ps
-``u_bank_ne``  MY            382.0 ps                183.6 ps    120.0 ps
+``u_bank_sw``  R0            379.3 ps                179.7 ps    114.0 ps
+``u_bank_se``  MY            378.0 ps                178.4 ps    112.9 ps
+``u_bank_nw``  R0            389.9 ps                190.3 ps    123.3 ps
+``u_bank_ne``  MY            388.0 ps                188.4 ps    121.7 ps
 =============  ============  ======================  ==========  ==========
 
 The north banks' clock pins are farther from the spine's centre, where the
-tree branches, so their sinks are clocked about 16 ps after the south banks'.
+tree branches, so their sinks are clocked about 11 ps after the south banks'.
 If you time the bank on its own, for example against its Liberty view, give
 its clock pin the arrival of the instance from this table.
 
 ``reg_clk`` has a tree of its own for the 67 flops of the register-port front
-end, with a latest sink at 74.0 ps at SS and 2.2 ps of skew (run R6).
+end, with a latest sink at 74.1 ps at SS and 2.6 ps of skew.
 
 
 Resets
@@ -124,10 +132,10 @@ database. The same abstract serves all four instances.
 ========  ====================================================================
 View      Content and how it is made
 ========  ====================================================================
-LEF       Outline of 105.52 x 98.28 um (run R10), 271 signal pins on M4 and
-          M6 along the spine-facing edge, 18 VDD and 18 VSS pins on the M6
-          straps, and routing obstructions on M1 to M6. Written from the
-          routed database.
+LEF       Outline of 105.354 x 98.28 um, 271 signal pins along the
+          spine-facing edge (153 on M4, 118 on M6), 18 VDD and 18 VSS pin
+          shapes on the M6 straps, and routing obstructions on M1 to M6.
+          Written from the routed database.
 Liberty   One file per corner (SS, FF, typical), written from the routed
           database with its extracted parasitics. Each corner is written in a
           session of its own, from constraints that leave out the driving
@@ -148,17 +156,16 @@ The pins use the upper 40% of the edge, from 57.0 um to 96.3 um above the
 bank's lower edge. The floorplan shares that band between six groups by pin
 count, from the top down, and the placer puts each pin within its group's
 share on M4 or M6, at least two tracks from its neighbours. The table gives
-each group's share of the band, and the span and layers of its pins in the
-bank abstract of run R8, whose outline height and pin settings are those of
-run R10.
+each group's share of the band, from the bank's floorplan, and the span and
+layers of its pins in the hand-off LEF.
 
 ===========================================  ====  ============  ============  ==========
 Group                                        Pins  Share, um     Span, um      M4, M6
 ===========================================  ====  ============  ============  ==========
-``rec_valid``, ``rec_key``, ``rec_round``    160   73.10-96.31   73.12-91.86   94, 66
+``rec_valid``, ``rec_key``, ``rec_round``    160   73.10-96.31   73.12-91.55   91, 69
 ``rec_credit``, ``rec_landed*``              9     71.80-73.10   71.87-72.27   5, 4
 ``ctl_*``, ``clk``, ``rst_n``                6     70.93-71.80   70.99-71.25   3, 3
-``stat_*``, ``spill_*``                      37    65.56-70.93   65.62-68.22   21, 16
+``stat_*``, ``spill_*``                      37    65.56-70.93   65.62-68.05   20, 17
 ``drain_*``                                  41    59.61-65.56   59.68-61.88   24, 17
 ``scan_*``, ``test_mode``                    18    57.00-59.61   57.04-57.95   10, 8
 ===========================================  ====  ============  ============  ==========
@@ -187,16 +194,16 @@ Mode        Input delay, max / min   Output delay, max / min   Outside
 
 The negative minimum delays cover the top register's hold and the skew
 between the two registers. Flat timing over both levels checks every bank
-crossing in place. In run R6 the worst slacks at the bank pins in ``func``
-were as follows.
+crossing in place. On the hand-off views the worst slacks at the bank pins in
+``func`` are as follows.
 
 =============  ==========  ==========  ===========  ==========
 Instance       In, setup   In, hold    Out, setup   Out, hold
 =============  ==========  ==========  ===========  ==========
-``u_bank_sw``  141.2 ps    77.8 ps     557.9 ps     95.1 ps
-``u_bank_se``  199.3 ps    60.6 ps     465.8 ps     95.3 ps
-``u_bank_nw``  70.8 ps     77.0 ps     464.4 ps     105.3 ps
-``u_bank_ne``  98.1 ps     78.9 ps     457.3 ps     106.2 ps
+``u_bank_sw``  152.8 ps    83.2 ps     470.6 ps     104.5 ps
+``u_bank_se``  180.7 ps    63.1 ps     475.9 ps     104.5 ps
+``u_bank_nw``  80.1 ps     71.7 ps     539.2 ps     87.9 ps
+``u_bank_ne``  50.9 ps     79.1 ps     428.8 ps     85.1 ps
 =============  ==========  ==========  ===========  ==========
 
 Setup is at SS and hold at FF, both with 5% OCV.
@@ -209,16 +216,16 @@ The static drop limit of 3% per rail is shared between the levels, because a
 bank cell's supply passes through the top's mesh and then through the bank's
 own grid. Each level's sign-off checks its own share with 3 mW on each SRAM.
 
-=========  =======  ===================================  ======
-Level      Share    Measured                             Run
-=========  =======  ===================================  ======
-bank       1.0%     0.82%                                R6
-top        2.0%     1.48% on VDD, 1.38% on VSS           R7
-=========  =======  ===================================  ======
+=========  =======  ===================================
+Level      Share    Measured, ECO'd design
+=========  =======  ===================================
+bank       1.0%     0.82%
+top        2.0%     1.48% on VDD, 1.38% on VSS
+=========  =======  ===================================
 
 The top's analysis counts each bank with the power of the bank's own run
-(37.09 mW in run R7) and sees a bank only through its M6 supply pins. Both
-figures rest on the SRAMs' assumed power and are estimates.
+(37.06 mW) and sees a bank only through its M6 supply pins. Both figures rest
+on the SRAMs' assumed power and are estimates.
 
 The top's supply is modelled as 40 bumps on M9 at 40 um pitch, 8 columns by
 5 rows, with VDD and VSS in a checkerboard. The columns stand on every 40 um
@@ -272,10 +279,12 @@ across sets must read the revision.
 
 ``eco/README.rst`` lists the ECO's other targets. The ``[frozen]`` table of
 each ECO configuration names the frozen routed database it starts from and
-what may change: at the bank the cones, spares and fillers of the two hash
-fences and the repair cells on their nets, at the top the revision tie cells
-and the two gates that read them. Those names are the frozen build's, so a
-frozen database built from other sources needs the table taken again.
+what may change. At the bank these are the cones, spares and fillers of the
+two hash fences and the repair cells on their nets, by the frozen build's
+names, so a frozen bank built from other sources needs its table taken again.
+At the top the ECO stage writes the list itself: the two revision tie cells
+that it makes again and the cells that read their nets, which it finds in the
+database, so a new synthesis of the top needs no change to the table.
 
 
 Hand-off
@@ -306,6 +315,12 @@ and the file names the register clock pin whose arrival stands for it as the
 reference pin of each input and output delay. The SDC reads no other file, and
 ``make`` fails if it does.
 
+``make handoff-figures`` runs the project's clock and flat timing scripts on
+the hand-off netlists and SPEF of the ECO'd design, derives each bank pin's
+clock arrival, and reads the bank's outline and pin map from its hand-off LEF,
+into ``build/handoff/figures_eco`` (``HANDOFF_FIGURES_DESIGN=frozen`` measures
+the frozen design). Its output gives the figures of these notes.
+
 The budgets and the run records are not copied. They are in the Plan and in
 ``runs/``.
 
@@ -333,11 +348,12 @@ Target                     Builds
 ``make release``           the sign-off command's release runs on the
                            ECO'd levels, after ``make signoff``
 ``make handoff``           the hand-off views above, in ``build/handoff``
+``make handoff-figures``   the clock, crossing and pin figures of these
+                           notes, measured on the hand-off views
 =========================  ==================================================
 
-To rebuild both frozen databases from a clean checkout, run ``make signoff``.
-It builds the bank, its views and the top, and runs every check even when an
-earlier one fails. It does not build or sign off the ECO'd levels. Build them
-with ``make eco-bank eco-top``, which apply the patch and synthesize the
-patched copy on the way, and run the sign-off command on their own
-configurations.
+To rebuild both designs from a clean checkout, run ``make signoff``. It
+builds the bank, its views and the top, then the ECO'd bank and top, and runs
+every check even when an earlier one fails. Then run ``make release`` for the
+release runs of the ECO'd levels, and ``make handoff handoff-figures`` for the
+views and the figures of these notes.
