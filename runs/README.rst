@@ -189,12 +189,23 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 10,354 bank outline, 66,451 top die
      - ``r14_release.rst``
+   * - R15
+     - both, frozen and ECO'd
+     - release 1.0.1: GDS from a clean checkout, sign-off, release runs, hand-off views and their figures, project checks on both assemblies
+     - bank +183, ECO bank +159, ECO top +51.1 (release run), flat +35.7; frozen top not finished
+     - 0
+     - bank +15.6, ECO bank +14.1, ECO top +15.0, flat +15.7, ECO flat +14.5
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r15_release.rst``
 
 Pictures
 --------
 
 Drawn by ``make run-pictures`` and ``make run-picture-eco`` from the routed
-databases of run R14 (the bank's pictures are unchanged since R11).
+databases of run R14 (the bank's pictures are unchanged since R11). The ECO'd
+top's picture drawn from run R15 is the same file, byte for byte.
 
 .. image:: img/dlc_bank_final.png
    :width: 300
