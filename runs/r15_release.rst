@@ -68,8 +68,8 @@ lines and branches covered (%)         99.4, 98.8  99.4, 98.8      99.6, 99.0
 mutants caught, of 30 and of 20        28, 20      28, 20          29, 18
 =====================================  ==========  ==============  ==============
 
-The ECO'd top's figures are from its release run. They equal R14's for every
-level.
+The ECO'd top's figures are from its release run. Timing, area, drop and
+power equal R14's at every level.
 
 Every layout is the one of run R14: the ECO'd top's picture drawn from this
 run by ``make run-picture-eco`` is byte for byte the committed one, and the
@@ -114,8 +114,8 @@ equivalent, and set aside one on a clock gate's test pin. Its survivors are
 its mutant 5 (``dlc_set_table.sv`` line 121, ``init_done`` stuck at 1 in the odd
 drain's grant, mutant 6 of the frozen draw), 103 and 104, all three explained in
 ``tb/README.rst``. Its draw numbers the mutants of the patched sources, so
-numbers can differ from the frozen top's by one. The frozen top's draw was not run in R15; a run of ``make ci`` on commit
-75c9ea6 caught 29 of 30 and 18 of 20 there, mutant 28 by ``test=walk``.
+numbers can differ from the frozen top's by one. The frozen top's draw was
+not run in R15; a run of ``make ci`` on commit 75c9ea6 caught 29 of 30 and 18 of 20 there, mutant 28 by ``test=walk``.
 
 Project checks
 --------------
