@@ -192,9 +192,9 @@ DRC the router's own violations. A record of each run stands beside this file.
    * - R15
      - both, frozen and ECO'd
      - release 1.0.1: GDS from a clean checkout, sign-off, release runs, hand-off views and their figures, project checks on both assemblies
-     - bank +183, ECO bank +159, ECO top +51.1 (release run), flat +35.7; frozen top not finished
+     - bank +183, top +51.1 (fourth run), ECO bank +159, ECO top +51.1 (release run), flat +35.7
      - 0
-     - bank +15.6, ECO bank +14.1, ECO top +15.0, flat +15.7, ECO flat +14.5
+     - bank +15.6, top +15.0, ECO bank +14.1, ECO top +15.0, flat +15.7, ECO flat +14.5
      - 0
      - 0
      - 10,354 bank outline, 66,451 top die

@@ -32,7 +32,20 @@ started a third time once the other run had passed its heavy steps::
   signoff run signoff/dlc_top.toml -j 4
 
 The ECO'd top has no plain run in R15. Its release run makes every check of a
-plain run, and the release bars on top. The ECO'd top's release run passed at 03:31. The frozen top's third run, made with the out-of-memory killer told to pick it first (``oom_score_adj`` 1000) and with ``-j 4`` to bound its memory, started at 03:17 and had passed 14 checks (rtl the last) and failed none at 03:50, when this record was written. It has no verdict in R15.
+plain run, and the release bars on top. The ECO'd top's release run passed
+at 03:31.
+
+The frozen top's third run, made with the out-of-memory killer told to pick it
+first (``oom_score_adj`` 1000) and with ``-j 4`` to bound its memory, started
+at 03:17. It had passed 23 checks and failed none when the machine's runs were
+stopped at 04:14, unfinished. A fourth run, in the same checkout and on the
+same build, with the command's default cores::
+
+  signoff run signoff/dlc_top.toml
+
+started at 04:33 and passed at 05:07, in 34 minutes. It ran alone on
+the machine but for its first 7 minutes, when another checkout's build (of
+run R16) ran beside it. This is the frozen top's verdict in R15.
 
 Verdicts
 --------
@@ -41,7 +54,7 @@ Verdicts
 
   SIGNOFF PASS dlc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS dlc_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-  (dlc_top: no verdict, see above)
+  SIGNOFF PASS dlc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (fourth run)
 
 Release runs, which also compare the figures with ``runs/signoff.csv``::
 
@@ -54,22 +67,22 @@ those of R14 in ``runs/signoff.csv`` and passed.
 Figures
 -------
 
-=====================================  ==========  ==============  ==============
-Figure                                 dlc_bank    dlc_bank_eco    dlc_top_eco
-=====================================  ==========  ==============  ==============
-synthesized cells                      24,384      23,925          35,935
-setup slack at SS (ps)                 +183.1      +158.9          +51.1
-hold slack at FF (ps)                  +15.6       +14.1           +15.0
-outline or die (um2)                   10,354      10,354          66,451
-utilization (%)                        53.8        53.3            80.9
-static IR drop (% of 0.7 V)            0.82        0.82            1.48
-power on the workload (mW)             37.07       37.06           191.82
-lines and branches covered (%)         99.4, 98.8  99.4, 98.8      99.6, 99.0
-mutants caught, of 30 and of 20        28, 20      28, 20          29, 18
-=====================================  ==========  ==============  ==============
+=====================================  ==========  ==========  ==============  ==============
+Figure                                 dlc_bank    dlc_top     dlc_bank_eco    dlc_top_eco
+=====================================  ==========  ==========  ==============  ==============
+synthesized cells                      24,384      35,601      23,925          35,935
+setup slack at SS (ps)                 +183.1      +51.1       +158.9          +51.1
+hold slack at FF (ps)                  +15.6       +15.0       +14.1           +15.0
+outline or die (um2)                   10,354      66,451      10,354          66,451
+utilization (%)                        53.8        80.9        53.3            80.9
+static IR drop (% of 0.7 V)            0.82        1.48        0.82            1.48
+power on the workload (mW)             37.07       191.87      37.06           191.82
+lines and branches covered (%)         99.4, 98.8  99.6, 99.1  99.4, 98.8      99.6, 99.0
+mutants caught, of 30 and of 20        28, 20      29, 18      28, 20          29, 18
+=====================================  ==========  ==========  ==============  ==============
 
-The ECO'd top's figures are from its release run. Timing, area, drop and
-power equal R14's at every level.
+The frozen top's figures are from its fourth run, the ECO'd top's from its
+release run. Timing, area, drop and power equal R14's at every level.
 
 Every layout is the one of run R14: the ECO'd top's picture drawn from this
 run by ``make run-picture-eco`` is byte for byte the committed one, and the
@@ -114,8 +127,14 @@ equivalent, and set aside one on a clock gate's test pin. Its survivors are
 its mutant 5 (``dlc_set_table.sv`` line 121, ``init_done`` stuck at 1 in the odd
 drain's grant, mutant 6 of the frozen draw), 103 and 104, all three explained in
 ``tb/README.rst``. Its draw numbers the mutants of the patched sources, so
-numbers can differ from the frozen top's by one. The frozen top's draw was
-not run in R15; a run of ``make ci`` on commit 75c9ea6 caught 29 of 30 and 18 of 20 there, mutant 28 by ``test=walk``.
+numbers can differ from the frozen top's by one. The frozen top's fourth run
+caught 29 of 30 and 18 of 20, with survivors 6, 103 and 104. It caught
+mutant 28, the walk's wait count inverted, by ``test=walk``::
+
+  ERROR cycle 16710 (20888000): round 0: end-of-round word 14992 list_ready cycles after completion, over the bound of 10090
+
+A run of ``make ci`` on commit 75c9ea6 had caught the same figures in the
+frozen top's draw, mutant 28 by ``test=walk`` too.
 
 Project checks
 --------------
