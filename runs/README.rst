@@ -199,6 +199,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 10,354 bank outline, 66,451 top die
      - ``r15_release.rst``
+   * - R16
+     - both, frozen and ECO'd
+     - release 1.0.1 again: one ``make signoff`` and one ``make release`` on a clean checkout, the tops one after the other, every run passing at its first attempt
+     - bank +183, top +51.1, ECO bank +159, ECO top +51.1, flat +35.7
+     - 0
+     - bank +15.6, top +15.0, ECO bank +14.1, ECO top +15.0, flat +15.7, ECO flat +14.5
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r16_release_repeat.rst``
 
 Pictures
 --------
