@@ -110,5 +110,16 @@ reset, RTL and netlists           PASS (ID 0x444C4301)        PASS (ID 0x444C430
 targets                           PASS                        PASS
 ================================  ==========================  ==========================
 
-Not run in R16: ``make handoff handoff-figures`` and the pictures, whose
-inputs are R15's byte for byte.
+Pictures
+--------
+
+After the release runs, ``make run-pictures`` and ``make run-picture-eco``
+drew all six layout pictures from this build, and each is byte for byte the
+committed one in ``img/``:
+
+.. image:: img/dlc_top_eco_final.png
+   :width: 600
+   :alt: routed ECO'd top, drawn again from run R16
+
+Not run in R16: ``make handoff handoff-figures``, whose inputs are R15's byte
+for byte.
