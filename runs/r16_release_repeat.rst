@@ -1,5 +1,5 @@
 R16: release 1.0.1 built and signed off again, by one ``make signoff`` and one ``make release``
-==============================================================================================
+===============================================================================================
 
 Run R15 built release 1.0.1 (commit 75c9ea6), but its top-level sign-offs ran
 side by side and the out-of-memory killer ended several of them, so that each
