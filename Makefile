@@ -28,7 +28,7 @@ include eco/eco.mk
 # the flow's last bank netlist, which flow/flow.mk may name
 BANK_FLOW_NETLIST ?= build/dlc_bank/final.v
 
-.PHONY: help synth-bank synth-top equiv-bank equiv-bank-synth equiv-top-synth counts ci ci-function ci-flow ci-early
+.PHONY: help synth-bank synth-top equiv-bank equiv-bank-synth equiv-top-synth equiv-bank-eco counts ci ci-function ci-flow ci-early
 
 help:
 	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff"
@@ -50,6 +50,9 @@ equiv-bank-synth: build/equiv/bank_synth/result
 
 # the synthesized top against the RTL, the banks as black boxes
 equiv-top-synth: build/equiv/top_synth/result
+
+# the ECO'd bank's routed netlist against the patched RTL
+equiv-bank-eco: build/equiv/bank_eco/result
 
 # ---- Cell counts
 

@@ -9,7 +9,8 @@ abstract-bank THREADS=4 ROUTE_THREADS=8``, outline 105.73 x 98.82 um). The
 second was rebuilt in the same way after the bank's core was sized with 6%
 placement growth (outline 105.35 x 98.28 um, 10,354 um2), and its figures are
 the ones below unless a line names the first. The ECO'd netlist was proved
-against the patched RTL with ``make eqcheck-bank-eco``, and the whole sign-off
+against the patched RTL with the ECO'd bank's equivalence target (now also
+``make equiv-bank-eco``), and the whole sign-off
 ran into ``build/signoff_bank_eco``.
 
 Cause
