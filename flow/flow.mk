@@ -34,8 +34,15 @@ ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 
 # environment of a layout run, with scan_en and test_mode left free
+# The bank's views come from build/dlc_bank unless FLOW_BLOCKS_LEVEL names
+# another folder of blocks.
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
-  FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_BLOCKS=build PLATFORM_DIR=$(PLATFORM_DIR) SDC_TEST_INPUTS_FREE=1
+  FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_BLOCKS=$(or $(FLOW_BLOCKS_$(1)),build) PLATFORM_DIR=$(PLATFORM_DIR) SDC_TEST_INPUTS_FREE=1
+
+# A level of a speed grade keeps its own setting files in flow/LEVEL and
+# sources those of the level that it shares its floorplan, pins, grid and
+# clock structure with. FLOW_SHARED_LEVEL lists the shared files, so that
+# every stage of the grade is redone when one of them changes.
 
 .PHONY: floorplan-bank place-bank cts-bank global-route-bank route-bank final-bank abstract-bank floorplan-top \
   place-top cts-top global-route-top route-top final-top clock-levels-top layout pictures check-floorplan check-constraints
@@ -62,7 +69,7 @@ pictures: $(foreach level,dlc_bank dlc_top,build/$(level)/floorplan.png build/$(
 # ---- Floorplan, scan swap
 
 build/%/2_floorplan.stamp: FORCE
-	$(call content_stamp,$(FLOW_NETLIST_$*) $(FLOW_SDC_$*) $(FLOW_FLOORPLAN_SCRIPTS) flow/$*/setup.tcl flow/$*/floorplan.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR) $(FLOW_NETLIST_$*))
+	$(call content_stamp,$(FLOW_NETLIST_$*) $(FLOW_SDC_$*) $(FLOW_FLOORPLAN_SCRIPTS) flow/$*/setup.tcl flow/$*/floorplan.tcl $(FLOW_VIEWS_$*) $(FLOW_SHARED_$*),$(PNR) $(PLATFORM_DIR) $(FLOW_NETLIST_$*))
 
 build/dlc_bank/2_floorplan.stamp: $(FLOW_NETLIST_dlc_bank)
 build/dlc_top/2_floorplan.stamp: $(FLOW_NETLIST_dlc_top) $(BANK_VIEWS)
@@ -74,7 +81,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 # ---- Placement, scan stitching
 
 build/%/3_place.stamp: build/%/2_floorplan.odb FORCE
-	$(call content_stamp,build/$*/2_floorplan.odb $(FLOW_SDC_$*) $(FLOW_PLACE_SCRIPTS) flow/$*/setup.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,build/$*/2_floorplan.odb $(FLOW_SDC_$*) $(FLOW_PLACE_SCRIPTS) flow/$*/setup.tcl $(FLOW_VIEWS_$*) $(FLOW_SHARED_$*),$(PNR) $(PLATFORM_DIR))
 
 build/%/3_place.odb: build/%/3_place.stamp
 	@echo "layout: placement of $*"
@@ -83,7 +90,7 @@ build/%/3_place.odb: build/%/3_place.stamp
 # ---- Clock tree, timing repair with propagated clocks
 
 build/%/4_cts.stamp: build/%/3_place.odb FORCE
-	$(call content_stamp,build/$*/3_place.odb $(FLOW_SDC_$*) $(FLOW_CLOCK_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,build/$*/3_place.odb $(FLOW_SDC_$*) $(FLOW_CLOCK_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl $(FLOW_VIEWS_$*) $(FLOW_SHARED_$*),$(PNR) $(PLATFORM_DIR))
 
 build/%/4_cts.odb: build/%/4_cts.stamp
 	@echo "layout: clock tree of $*"
@@ -92,7 +99,7 @@ build/%/4_cts.odb: build/%/4_cts.stamp
 # ---- Global routing, repair on its wires
 
 build/%/5_1_grt.stamp: build/%/4_cts.odb FORCE
-	$(call content_stamp,build/$*/4_cts.odb $(FLOW_SDC_$*) $(FLOW_GLOBAL_ROUTE_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,build/$*/4_cts.odb $(FLOW_SDC_$*) $(FLOW_GLOBAL_ROUTE_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*) $(FLOW_SHARED_$*),$(PNR) $(PLATFORM_DIR))
 
 build/%/5_1_grt.odb: build/%/5_1_grt.stamp
 	@echo "layout: global routing of $*"
@@ -101,7 +108,7 @@ build/%/5_1_grt.odb: build/%/5_1_grt.stamp
 # ---- Detailed routing and fill
 
 build/%/5_route.stamp: build/%/5_1_grt.odb FORCE
-	$(call content_stamp,build/$*/5_1_grt.odb $(FLOW_SDC_$*) $(FLOW_ROUTE_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR) $(ROUTE_THREADS))
+	$(call content_stamp,build/$*/5_1_grt.odb $(FLOW_SDC_$*) $(FLOW_ROUTE_SCRIPTS) flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*) $(FLOW_SHARED_$*),$(PNR) $(PLATFORM_DIR) $(ROUTE_THREADS))
 
 build/%/5_route.odb: build/%/5_route.stamp
 	@echo "layout: detailed routing of $*"
@@ -132,7 +139,7 @@ FLOW_ROUTED_dlc_top = build/dlc_top/5_2_fix.odb
 
 .SECONDEXPANSION:
 build/%/6_final.stamp: $$(FLOW_ROUTED_$$*) FORCE
-	$(call content_stamp,$(FLOW_ROUTED_$*) $(FLOW_SDC_$*) $(FLOW_FINAL_SCRIPTS) flow/$*/setup.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(FLOW_ROUTED_$*) $(FLOW_SDC_$*) $(FLOW_FINAL_SCRIPTS) flow/$*/setup.tcl flow/$*/route.tcl $(FLOW_VIEWS_$*) $(FLOW_SHARED_$*),$(PNR) $(PLATFORM_DIR))
 
 build/%/final.odb: build/%/6_final.stamp
 	@echo "layout: final database of $*"
@@ -155,7 +162,7 @@ build/%/final.gds: build/%/final.def flow/lib/merge_gds.py
 	@echo "layout: GDS of $*"
 	$(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=build/$*/final.def \
 	  -rd lef_files="$(call gds_lefs,$*)" -rd gds_files="$(GDS_CELLS) $(GDS_BLOCKS_$*)" \
-	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$(patsubst %_eco,%,$*) -rd gds_file=$@ \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$(patsubst %_900,%,$(patsubst %_eco,%,$*)) -rd gds_file=$@ \
 	  -r flow/lib/merge_gds.py 2>&1 | tee build/$*/final_gds.log
 	@test -s $@ || { echo "layout: no $@"; exit 1; }
 
@@ -188,7 +195,7 @@ build/dlc_bank/dlc_bank.lef: build/dlc_bank/dlc_bank_slow.lib
 # ---- Pictures, drawn from the DEF
 
 picture_lefs = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(if $(filter dlc_top%,$(1)),$(CURDIR)/build/dlc_bank/dlc_bank.lef)
+  $(if $(filter dlc_top%,$(1)),$(CURDIR)/$(or $(BANK_LEF_$(1)),build/dlc_bank/dlc_bank.lef))
 
 build/%/floorplan.png: build/%/2_floorplan.odb flow/lib/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_DEF=build/$*/2_floorplan.def \

@@ -17,13 +17,21 @@ if {$mode ni {func shift}} {
   error "dlc_top.sdc: unknown mode $mode"
 }
 
+# pick the speed grade: 800 MHz, release 1.0.1, or 900 MHz, release 1.1
+set grade [sdc_setting DLC_GRADE 800]
+set grade_periods {800 1250 900 1111}
+if {![dict exists $grade_periods $grade]} {
+  error "dlc_top.sdc: unknown speed grade $grade"
+}
+set grade_period [dict get $grade_periods $grade]
+
 # ---- Clocks
 
-# create the core clock
+# create the core clock, with the grade's period in functional mode
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1250
+  set core_period $grade_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
@@ -162,22 +170,22 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 
 # rst_n is asynchronous and reaches only the first stages of its two
 # synchronizers, so its wire gets a bound of one core period and no clock check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n]
 # drop hold on rst_n, whose synchronizers absorb any arrival
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asynchronous and reaches only the first stages of its two
 # synchronizers, so its wire gets a bound of one core period and no clock check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # drop hold on reg_rst_n, whose synchronizers absorb any arrival
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Every path from reg_clk to clk is a level into a synchronizer or data held
 # stable behind one, so it gets a bound of one core period and no clock check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Every path from clk to reg_clk is a level into a synchronizer or data held
 # stable behind one, so it gets a bound of one core period and no clock check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # drop hold from reg_clk to clk, where the synchronizers absorb any arrival
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # drop hold from clk to reg_clk, where the synchronizers absorb any arrival

@@ -23,6 +23,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set core_width [snap_up [expr {$core_area / $core_height}] 0.054]
 set core_height [snap_up $core_height 0.54]
+
+# A speed grade that is a drop-in for this bank takes its core as given.
+if {[info exists fixed_core_size]} {
+  lassign $fixed_core_size core_width core_height
+  puts [format "outline: core fixed at %.3f x %.3f um, of the sized %.2f um2" $core_width $core_height $core_area]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2 after scan and placement with %.1f um2 of spares, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
@@ -88,6 +94,13 @@ set pin_low [expr {$die_height * [lindex $pin_band 0]}]
 set pin_high [expr {$die_height * [lindex $pin_band 1]}]
 constrain_pin_groups right $pin_low $pin_high $pin_groups
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# A speed grade that is a drop-in for this level puts every pin where this
+# level's own floorplan put it.
+if {[info exists pin_source_def]} {
+  source flow/lib/pins_from_def.tcl
+  place_pins_from_def $pin_source_def
+}
 
 # fence the input registers in a strip along the pin edge, beside their pins
 set input_registers [port_registers $input_register_ports]

@@ -118,6 +118,13 @@ constrain_pin_groups right [expr {$channel_bottom + 1}] [expr {$channel_top - 1}
 constrain_pin_groups bottom $spine_left $spine_right $south_pin_groups
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 2 -min_distance_in_tracks
 
+# A speed grade that is a drop-in for this level puts every pin where this
+# level's own floorplan put it.
+if {[info exists pin_source_def]} {
+  source flow/lib/pins_from_def.tcl
+  place_pins_from_def $pin_source_def
+}
+
 # Swap the flops for their scan twins before any fence is drawn. A swapped flop
 # is a new instance, so it would drop out of a fence made before the swap.
 swap_scan_flops

@@ -1,0 +1,15 @@
+# Bank settings of the 900 MHz speed grade
+
+# The grade is a drop-in: the 800 MHz bank's settings, outline, pins, grid and
+# SRAM places stand, and only what follows differs.
+source flow/dlc_bank/setup.tcl
+
+# time every stage at the grade's period
+set ::env(DLC_GRADE) 900
+
+# The 800 MHz bank's core, 103.194 x 96.12 um inside its 1.08 um margin,
+# whatever the grade's netlist measures: the outline is the abstract's.
+set fixed_core_size {103.194 96.12}
+
+# every pin where the 800 MHz bank's floorplan puts it
+set pin_source_def build/dlc_bank/2_floorplan.def

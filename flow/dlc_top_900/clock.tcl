@@ -1,0 +1,2 @@
+# Top clock tree settings of the 900 MHz speed grade: the 800 MHz grade's
+source flow/dlc_top/clock.tcl

@@ -1,0 +1,2 @@
+# Top fix stage settings of the 900 MHz speed grade: the 800 MHz grade's
+source flow/dlc_top/fix.tcl

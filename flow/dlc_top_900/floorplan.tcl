@@ -1,0 +1,2 @@
+# Top floorplan of the 900 MHz speed grade: the 800 MHz grade's, unchanged
+source flow/dlc_top/floorplan.tcl

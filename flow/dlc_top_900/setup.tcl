@@ -1,0 +1,11 @@
+# Top settings of the 900 MHz speed grade
+
+# The grade is a drop-in: the 800 MHz top's settings, die, pins, grid and bank
+# and SRAM places stand, and only what follows differs.
+source flow/dlc_top/setup.tcl
+
+# time every stage at the grade's period
+set ::env(DLC_GRADE) 900
+
+# every pin where the 800 MHz top's floorplan puts it
+set pin_source_def build/dlc_top/2_floorplan.def
