@@ -25,6 +25,7 @@ include flow/grade.mk
 -include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/dropin.mk
 
 # the flow's last bank netlist, which flow/flow.mk may name
 BANK_FLOW_NETLIST ?= build/dlc_bank/final.v

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from decimal import Decimal
 
 
 def scan_enable_cut(source, target):
@@ -84,15 +85,74 @@ def bank_moved(source, target, instance, microns):
     print(f"bad inputs: {target}: {instance} moved {microns} um north")
 
 
+def pin_moved(source, target, pin, microns):
+    # move one signal pin of a LEF or DEF along the edge that it sits on
+    with open(source) as handle:
+        text = handle.read()
+    if source.endswith(".lef"):
+        text, name, old, new = lef_pin_moved(text, pin, Decimal(str(microns)))
+    else:
+        text, name, old, new = def_pin_moved(text, pin, microns)
+    with open(target, "w") as handle:
+        handle.write(text)
+    print(f"bad inputs: {target}: pin {name} moved {microns} um, {old} to {new}")
+
+
+def lef_pin_moved(text, pin, microns):
+    # shift the first RECT of the pin along its edge of the outline
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    pins = re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.S | re.M)
+    found = next((match for match in pins if re.search(r"USE SIGNAL ;", match.group(2))
+                  and (pin is None or match.group(1) == pin)), None)
+    if not size or not found:
+        raise SystemExit(f"bad inputs: no SIZE or no signal pin {pin or ''} in the LEF")
+    rect = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", found.group(2))
+    if not rect:
+        raise SystemExit(f"bad inputs: pin {found.group(1)} has no RECT")
+    x1, y1, x2, y2 = (Decimal(value) for value in rect.groups())
+    width = Decimal(size.group(1))
+    if x1 == 0 or x2 == width:
+        y1, y2 = y1 + microns, y2 + microns
+    else:
+        x1, x2 = x1 + microns, x2 + microns
+    start = found.start(2) + rect.start()
+    moved = f"RECT  {x1} {y1} {x2} {y2} ;"
+    return text[:start] + moved + text[found.start(2) + rect.end():], found.group(1), rect.group(0), moved
+
+
+def def_pin_moved(text, pin, microns):
+    # shift the place of the pin along the nearest edge of the die
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    pins = text.index("\nPINS ")
+    name = re.escape(pin) if pin else r"\S+"
+    pattern = re.compile(r"\n    - (" + name + r") \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\n"
+                         r"(?:.*\n)*?\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) \w+ ;")
+    found = pattern.search(text, pins, text.index("\nEND PINS", pins))
+    if not found:
+        raise SystemExit(f"bad inputs: no signal pin {pin or ''} in the DEF")
+    x, y = int(found.group(2)), int(found.group(3))
+    step = round(microns * units)
+    if min(x - die[0], die[2] - x) < min(y - die[1], die[3] - y):
+        y += step
+    else:
+        x += step
+    moved = f"{x} {y}"
+    old = f"{found.group(2)} {found.group(3)}"
+    return text[:found.start(2)] + moved + text[found.end(3):], found.group(1), f"({old})", f"({moved})"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a corrupted copy of one check input.")
-    parser.add_argument("kind", choices=["scan_enable", "output_driver", "clock_capacitance", "bank_moved"])
+    parser.add_argument("kind", choices=["scan_enable", "output_driver", "clock_capacitance", "bank_moved", "pin_moved"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port", default="list_valid")
     parser.add_argument("--factor", type=float, default=40.0)
     parser.add_argument("--instance", default="u_bank_nw")
     parser.add_argument("--microns", type=float, default=20.0)
+    parser.add_argument("--pin", help="signal pin to move, the first one by default")
+    parser.add_argument("--offset", type=float, default=0.144)
     arguments = parser.parse_args()
     if arguments.kind == "scan_enable":
         scan_enable_cut(arguments.source, arguments.target)
@@ -100,8 +160,10 @@ def main():
         output_driver_cut(arguments.source, arguments.target, arguments.port)
     elif arguments.kind == "clock_capacitance":
         clock_capacitance(arguments.source, arguments.target, arguments.factor)
-    else:
+    elif arguments.kind == "bank_moved":
         bank_moved(arguments.source, arguments.target, arguments.instance, arguments.microns)
+    else:
+        pin_moved(arguments.source, arguments.target, arguments.pin, arguments.offset)
     return 0
 
 

@@ -20,10 +20,14 @@ CHECK_ID ?= 444C4301
 # override both.
 check_spef = $(or $(CHECK_$(1)_SPEF),$$(f=build/$(2)/final_$(3).spef; [ -f $$f ] || f=build/$(2)/final.spef; echo $$f))
 
+# The speed grade whose period the constraints take. The 800 MHz sessions
+# leave DLC_GRADE unset and read the constraints' default, as they always have.
+CHECK_GRADE ?= 800
+
 # environment of a timer session: level, corner, mode
 check_timer_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) \
   CHECK_BANK_NETLIST=$(CHECK_BANK_NETLIST) CHECK_BANK_SPEF=$(call check_spef,BANK,dlc_bank,$(2)) \
-  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(call check_spef,TOP,dlc_top,$(2))
+  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(call check_spef,TOP,dlc_top,$(2))$(if $(filter-out 800,$(CHECK_GRADE)), DLC_GRADE=$(CHECK_GRADE))
 
 .PHONY: checks check-scan check-scan-bank check-scan-top check-reset check-flat check-clock check-clock-bank \
   check-targets check-bad
@@ -42,6 +46,22 @@ CHECKS_ECO_SETTINGS = CHECKS_DIR=build/checks_eco \
 .PHONY: checks-eco
 checks-eco:
 	$(MAKE) -k checks $(CHECKS_ECO_SETTINGS)
+
+# Every check again on the 900 MHz grade: its bank in all four places, its top,
+# their wires and the patched RTL, with every timer session at 1.111 ns.
+CHECKS_900_SETTINGS = CHECKS_DIR=build/checks_900 CHECK_GRADE=900 \
+  CHECK_BANK_NETLIST=build/dlc_bank_900/final.v CHECK_BANK_DEF=build/dlc_bank_900/final.def \
+  CHECK_BANK_SPEF=build/dlc_bank_900/final.spef CHECK_BANK_SYNTH=build/dlc_bank_900/synth.v \
+  CHECK_TOP_NETLIST=build/dlc_top_900/final.v CHECK_TOP_DEF=build/dlc_top_900/final.def \
+  CHECK_TOP_SPEF=build/dlc_top_900/final.spef CHECK_TOP_SYNTH=build/dlc_top_900/synth.v \
+  CHECK_RTL="$(addprefix $(ECO_SRC)/,$(TOP_SOURCES))" CHECK_ID=444C4302
+
+.PHONY: checks-900 check-bad-900
+checks-900:
+	$(MAKE) -k checks $(CHECKS_900_SETTINGS)
+
+check-bad-900:
+	$(MAKE) check-bad $(CHECKS_900_SETTINGS)
 
 # ---- Scan shift through every chain
 
@@ -134,7 +154,7 @@ check-bad:
 	python3 -B scripts/bad_inputs.py clock_capacitance $(call check_spef,TOP,dlc_top,slow) $(BAD_DIR)/dlc_top_clock.spef
 	python3 -B scripts/bad_inputs.py bank_moved $(CHECK_TOP_DEF) $(BAD_DIR)/dlc_top_bank_moved.def
 	$(call expect_failure,scan,SIM="$(SIM)" python3 -B scripts/scan_shift.py dlc_bank --netlist $(BAD_DIR)/dlc_bank_scan_enable.v --out $(BAD_DIR)/scan)
-	$(call expect_failure,reset,SIM="$(SIM)" python3 -B scripts/reset_x.py --netlist synthesized $(BAD_DIR)/dlc_top_list_valid.v $(CHECK_BANK_SYNTH) --out $(BAD_DIR)/reset)
+	$(call expect_failure,reset,SIM="$(SIM)" python3 -B scripts/reset_x.py --netlist synthesized $(BAD_DIR)/dlc_top_list_valid.v $(CHECK_BANK_SYNTH) --id $(CHECK_ID) --out $(BAD_DIR)/reset)
 	$(call expect_failure,flat,env $(call check_timer_env,dlc_top,slow,func) CHECK_TOP_SPEF=$(BAD_DIR)/dlc_top_clock.spef $(PNR) scripts/flat_timing.tcl)
 	$(call expect_failure,clock,env $(call check_timer_env,dlc_top,slow,func) CHECK_TOP_SPEF=$(BAD_DIR)/dlc_top_clock.spef $(PNR) scripts/clock_tree.tcl)
 	$(call expect_failure,clock_bank,env $(call check_timer_env,dlc_bank,slow,func) CHECK_BANK_SPEF=$(BAD_DIR)/dlc_bank_clock.spef $(PNR) scripts/clock_tree.tcl)
