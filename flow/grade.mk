@@ -15,9 +15,9 @@ FLOW_SDC_dlc_bank_900 = sdc/dlc_bank.sdc
 FLOW_SDC_dlc_top_900 = sdc/dlc_top.sdc
 # The grade's floorplans take every pin from the 800 MHz level's floorplan.
 FLOW_SHARED_dlc_bank_900 = flow/dlc_bank/setup.tcl flow/dlc_bank/floorplan.tcl flow/dlc_bank/clock.tcl \
-  flow/dlc_bank/route.tcl flow/lib/pins_from_def.tcl build/dlc_bank/2_floorplan.def
+  flow/dlc_bank/route.tcl flow/lib/pins_from_def.tcl flow/lib/repair_under.tcl build/dlc_bank/2_floorplan.def
 FLOW_SHARED_dlc_top_900 = flow/dlc_top/setup.tcl flow/dlc_top/floorplan.tcl flow/dlc_top/clock.tcl \
-  flow/dlc_top/route.tcl flow/dlc_top/fix.tcl flow/lib/pins_from_def.tcl build/dlc_top/2_floorplan.def
+  flow/dlc_top/route.tcl flow/dlc_top/fix.tcl flow/lib/pins_from_def.tcl flow/lib/repair_under.tcl build/dlc_top/2_floorplan.def
 GRADE_BANK_VIEWS = build/dlc_bank_900/dlc_bank.lef build/dlc_bank_900/dlc_bank_slow.lib \
   build/dlc_bank_900/dlc_bank_fast.lib build/dlc_bank_900/dlc_bank_typical.lib
 FLOW_VIEWS_dlc_bank_900 =

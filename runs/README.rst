@@ -209,6 +209,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 10,354 bank outline, 66,451 top die
      - ``r16_release_repeat.rst``
+   * - R17
+     - dlc_bank_900, dlc_top_900
+     - routed, the 900 MHz grade at 1.111 ns, not signed off
+     - bank +26.5, top +2.1, flat +0.1 (the flow's reports and flat check)
+     - 0
+     - bank +14.9, top +13.6, flat +13.6
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r17_grade_900.rst``
 
 Pictures
 --------

@@ -13,3 +13,10 @@ set fixed_core_size {103.194 96.12}
 
 # every pin where the 800 MHz bank's floorplan puts it
 set pin_source_def build/dlc_bank/2_floorplan.def
+
+# Let setup repair close the ends within reach where others still miss, with
+# the higher effort in every stage.
+set design_settings {
+  set_opt_config -close_reachable 1
+  set_effort high
+}

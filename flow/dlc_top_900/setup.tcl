@@ -9,3 +9,10 @@ set ::env(DLC_GRADE) 900
 
 # every pin where the 800 MHz top's floorplan puts it
 set pin_source_def build/dlc_top/2_floorplan.def
+
+# Let setup repair close the ends within reach where others still miss, with
+# the higher effort in every stage.
+set design_settings {
+  set_opt_config -close_reachable 1
+  set_effort high
+}

@@ -109,7 +109,11 @@ report_stage 4_cts_tree flow
 
 # repair slew and load, then setup and hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {[info exists setup_repair_constraints]} {
+  repair_setup_under $setup_repair_constraints $setup_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # legalize the repairs and join their supply pins

@@ -157,21 +157,28 @@ set changed_nets {}
 if {[llength $removed]} {
 global_route -start_incremental
 set net_pins {}
+set refused {}
 foreach inst $removed {
   # The buffer's driver or one of its loads finds the merged net afterwards:
   # the first of them that is not taken out too.
   set pins [get_pins -of_objects [get_nets -of_objects [get_pins $inst/A]] -filter "direction == output"]
   lappend pins {*}[get_pins -of_objects [get_nets -of_objects [get_pins $inst/Y]] -filter "direction == input"]
-  lappend net_pins [lmap pin $pins {get_full_name $pin}]
   # remove_buffers takes out every buffer when given no name, so name one that exists
   if {[llength [get_cells -quiet $inst]] != 1} {
     error "fix: no cell $inst"
   }
   remove_buffers $inst
+
+  # Keep a buffer that the repair refuses to take out, such as one between
+  # two ports, and list it.
   if {[llength [get_cells -quiet $inst]] != 0} {
-    error "fix: $inst is still there"
+    puts $report "kept $inst: the repair does not take it out"
+    lappend refused $inst
+    continue
   }
+  lappend net_pins [lmap pin $pins {get_full_name $pin}]
 }
+set removed [lmap inst $removed {expr {$inst in $refused ? [continue] : $inst}}]
 foreach pins $net_pins {
   set found ""
   foreach name $pins {

@@ -23,7 +23,11 @@ report_stage 5_1_grt_routed flow
 # repair slew, load, setup and hold, and route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {[info exists setup_repair_constraints]} {
+  repair_setup_under $setup_repair_constraints $setup_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

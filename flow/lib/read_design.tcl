@@ -60,3 +60,7 @@ set_dont_use $dont_use_cells
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 
+# apply the level's own repair settings, which live in the design
+if {[info exists design_settings]} {
+  eval $design_settings
+}
