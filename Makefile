@@ -30,7 +30,7 @@ include scripts/dropin.mk
 # the flow's last bank netlist, which flow/flow.mk may name
 BANK_FLOW_NETLIST ?= build/dlc_bank/final.v
 
-.PHONY: help synth-bank synth-top equiv-bank equiv-bank-synth equiv-top-synth equiv-bank-eco counts ci ci-function ci-flow ci-early
+.PHONY: help synth-bank synth-top equiv-bank equiv-bank-synth equiv-top-synth equiv-bank-eco counts ci ci-function ci-flow ci-early ci-grade
 
 help:
 	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff"
@@ -87,7 +87,7 @@ counts: build/dlc_bank/synth.v build/dlc_top/synth.v
 # level. Every step stops the run when it fails.
 CI_OUT = build/ci
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-grade
 	@echo "ci: every step passed"
 
 ci-function:
@@ -102,6 +102,13 @@ ci-flow: build/dlc_bank/3_place.odb
 ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 	signoff run signoff/dlc_bank.toml --early build/dlc_bank/3_place.def --out $(CI_OUT)/dlc_bank_early
 	signoff run signoff/dlc_top.toml --early build/dlc_top/synth.v --out $(CI_OUT)/dlc_top_early
+
+# What differs at the 900 MHz grade: its configurations and design files, and
+# its bank through placement at 1.111 ns with the constraint check.
+ci-grade: build/dlc_bank_900/3_place.odb
+	signoff run signoff/dlc_bank_900.toml --only lock,design --out $(CI_OUT)/dlc_bank_900_design
+	signoff run signoff/dlc_top_900.toml --only lock,design --out $(CI_OUT)/dlc_top_900_design
+	$(MAKE) check-constraints CONSTRAINT_LEVELS=dlc_bank_900
 
 # ---- Sign-off and hand-off
 
