@@ -56,6 +56,49 @@ proc get_arrivals {pin} {
   return [fix_arrivals $pin $::fix_hold_corner]
 }
 
+# Settings that a level may add, off unless its fix settings set them:
+# fix_skip_refused leaves out buffers that the repair would refuse to take
+# out, so that none is counted as taken out ahead of another; fix_split_loads
+# moves a load off kept hold buffers (see below).
+foreach {setting default} {fix_skip_refused 0 fix_split_loads 0} {
+  if {![info exists $setting]} {
+    set $setting $default
+  }
+}
+
+# true where the repair would refuse to take the buffer out: its output net
+# drives a dont_touch cell, such as a port buffer, whose pin would move to
+# another net, or both its nets are top-level ports' nets
+proc fix_refused {inst} {
+  set block [ord::get_db_block]
+  set output [$block findNet [get_full_name [get_nets -of_objects [get_pins $inst/Y]]]]
+  set input [$block findNet [get_full_name [get_nets -of_objects [get_pins $inst/A]]]]
+  if {$output eq "NULL" || $input eq "NULL"} {
+    error "fix: no nets of $inst"
+  }
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getInst] getName] ne $inst && [[$iterm getInst] isDoNotTouch]} {
+      return 1
+    }
+  }
+  return [expr {[llength [$output getBTerms]] && [llength [$input getBTerms]]}]
+}
+
+# the loads of a net once the buffers in the list are taken out: each such
+# buffer's input gives way to the loads of its output
+proc fix_loads {net taken} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[regexp {^(.*)/A$} $name -> inst] && $inst in $taken} {
+      lappend loads {*}[fix_loads [get_nets -of_objects [get_pins $inst/Y]] $taken]
+    } else {
+      lappend loads $name
+    }
+  }
+  return $loads
+}
+
 # ---- Paths that meet setup narrowly, in the functional mode
 
 set ::env(SDC_TEST_INPUTS_FREE) 0
@@ -67,6 +110,7 @@ puts $report "setup: [llength $paths] endpoints under $fix_setup_target ps at $f
 # each path's slack, and the hold buffers on it with their late delay, upstream first
 set path_slack {}
 set path_buffers {}
+set path_pins {}
 set candidates {}
 set late_delay {}
 set index 0
@@ -81,7 +125,8 @@ foreach path $paths {
     set name [get_full_name $pin]
     if {[regexp {^(.*)/Y$} $name -> inst] && $previous eq "$inst/A" && [regexp $fix_buffer_pattern $inst]} {
       set cell [get_cells $inst]
-      if {[regexp {^BUF} [get_property $cell ref_name]] && ![[$block findInst $inst] isDoNotTouch]} {
+      if {[regexp {^BUF} [get_property $cell ref_name]] && ![[$block findInst $inst] isDoNotTouch]
+          && !($fix_skip_refused && [fix_refused $inst])} {
         lappend buffers $inst
         dict set late_delay $inst [expr {$arrival - $previous_arrival}]
         if {$inst ni $candidates} {
@@ -94,6 +139,8 @@ foreach path $paths {
   }
   dict set path_slack $index $slack
   dict set path_buffers $index $buffers
+  # the pins of the path, for load splitting
+  dict set path_pins $index [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
   puts $report [format "path %d: %s slack %.1f ps, hold buffers: %s" $index $endpoint $slack [join $buffers " "]]
   incr index
 }
@@ -149,15 +196,126 @@ foreach index [lsort -integer [dict keys $path_slack]] {
   }
 }
 
+# ---- Load splitting
+#
+# A hold buffer that stays, because the shortest path behind it needs it, may
+# also lie on a path that meets setup narrowly and needs no padding of its own.
+# Where a level sets fix_split_loads, that path's load on the last kept buffer
+# of a chain moves up the chain to the net ahead of as many kept buffers as
+# its own hold slack allows, less their early delays, above the kept margin.
+# The buffers stay for their other loads. A buffer's only load does not move.
+set moves {}
+if {$fix_split_loads} {
+  set moved {}
+  foreach index [lsort -integer [dict keys $path_slack]] {
+    set estimate [dict get $path_slack $index]
+    foreach taken [dict get $path_buffers $index] {
+      if {$taken in $removed} {
+        set estimate [expr {$estimate + [dict get $late_delay $taken]}]
+      }
+    }
+    if {$estimate >= $fix_setup_target} {
+      continue
+    }
+    set kept [lmap inst [dict get $path_buffers $index] {expr {$inst in $removed ? [continue] : $inst}}]
+    if {![llength $kept]} {
+      continue
+    }
+    set last [lindex $kept end]
+    # the path's load after the last kept buffer, past any buffer taken out
+    set pins [dict get $path_pins $index]
+    set at [expr {[lsearch -exact $pins $last/Y] + 1}]
+    while {$at < [llength $pins] && [regexp {^(.*)/A$} [lindex $pins $at] -> inst] && $inst in $removed} {
+      set at [expr {[lsearch -exact $pins $inst/Y] + 1}]
+    }
+    if {$at == 0 || $at >= [llength $pins]} {
+      continue
+    }
+    set load [lindex $pins $at]
+    if {$load in $moved} {
+      continue
+    }
+    # the path's buffers that drive one another straight up to the last kept one
+    set all [dict get $path_buffers $index]
+    set chain [list $last]
+    for {set i [expr {[lsearch -exact $all $last] - 1}]} {$i >= 0} {incr i -1} {
+      set inst [lindex $all $i]
+      set head [lindex $chain 0]
+      if {[get_full_name [get_nets -of_objects [get_pins $inst/Y]]] ne [get_full_name [get_nets -of_objects [get_pins $head/A]]]} {
+        break
+      }
+      set chain [linsert $chain 0 $inst]
+    }
+    set from [get_nets -of_objects [get_pins $last/Y]]
+    if {[llength [fix_loads $from $removed]] < 2} {
+      puts $report "load $load stays: it is the only load of $last"
+      continue
+    }
+    # hold slack at the load, less the early delay of every buffer taken out
+    # ahead of it or on this path
+    set fanin [lmap cell [get_fanin -to [get_pins $load] -only_cells] {get_full_name $cell}]
+    set ahead 0
+    foreach inst $removed {
+      if {$inst in $fanin || $inst in $all} {
+        set ahead [expr {$ahead + [dict get $early_delay $inst]}]
+      }
+    }
+    set hold [expr {[get_property [get_pins $load] slack_min] - $ahead}]
+    set skipped 0
+    set target ""
+    set passed {}
+    foreach inst [lreverse $chain] {
+      if {$inst in $removed} {
+        continue
+      }
+      set skipped [expr {$skipped + [dict get $early_delay $inst]}]
+      if {$hold - $skipped < $fix_hold_keep} {
+        break
+      }
+      set target [get_full_name [get_nets -of_objects [get_pins $inst/A]]]
+      lappend passed $inst
+    }
+    if {$target eq ""} {
+      puts $report [format "load %s stays on %s: hold slack %.1f ps after %.1f ps taken out, early delay of %s %.1f ps" \
+        $load $last $hold $ahead $last [dict get $early_delay $last]]
+      continue
+    }
+    set gain 0
+    set early 0
+    foreach inst $passed {
+      set gain [expr {$gain + [dict get $late_delay $inst]}]
+      set early [expr {$early + [dict get $early_delay $inst]}]
+    }
+    puts $report [format "load %s moves from %s to %s, ahead of %s: hold slack %.1f ps after %.1f ps taken out, less early delay %.1f ps, late delay %.1f ps saved" \
+      $load [get_full_name $from] $target [join $passed " "] $hold $ahead $early $gain]
+    lappend moved $load
+    lappend moves [list $load [get_full_name $from] $target]
+  }
+}
+
 # ---- Take the buffers out and route the merged nets again
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set violations 0
 set changed_nets {}
-if {[llength $removed]} {
+if {[llength $removed] || [llength $moves]} {
 global_route -start_incremental
 set net_pins {}
 set refused {}
+# move the split loads first, while every net they name is still there
+foreach move $moves {
+  lassign $move load from to
+  set iterm [$block findITerm $load]
+  set net [$block findNet $to]
+  if {$iterm eq "NULL" || $net eq "NULL"} {
+    error "fix: cannot move $load to $to"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  # both nets route again: find them by a pin on each once buffers are out
+  set from_driver [get_full_name [get_pins -of_objects [get_nets $from] -filter "direction == output"]]
+  lappend net_pins [list $load] [list $from_driver]
+}
 foreach inst $removed {
   # The buffer's driver or one of its loads finds the merged net afterwards:
   # the first of them that is not taken out too.
@@ -224,10 +382,10 @@ set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 }
 
-puts $report "cells taken out: [llength $removed], nets rerouted: [llength $changed_nets]"
+puts $report "cells taken out: [llength $removed], loads moved: [llength $moves], nets rerouted: [llength $changed_nets]"
 close $report
 
 set antennas [check_antennas -report_file $results_dir/5_2_fix_antennas.rpt]
-puts "fix: [llength $removed] hold buffers taken out, [llength $changed_nets] nets rerouted,\
+puts "fix: [llength $removed] hold buffers taken out, [llength $moves] loads moved, [llength $changed_nets] nets rerouted,\
   $violations router violations, $antennas antenna violations"
 save_stage 5_2_fix
