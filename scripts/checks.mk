@@ -58,10 +58,10 @@ CHECKS_900_SETTINGS = CHECKS_DIR=build/checks_900 CHECK_GRADE=900 \
 
 .PHONY: checks-900 check-bad-900
 checks-900:
-	$(MAKE) -k checks $(CHECKS_900_SETTINGS)
+	$(MAKE) -k checks check-contexts $(CHECKS_900_SETTINGS)
 
 check-bad-900:
-	$(MAKE) check-bad $(CHECKS_900_SETTINGS)
+	$(MAKE) check-bad check-contexts-bad $(CHECKS_900_SETTINGS)
 
 # ---- Scan shift through every chain
 
@@ -131,6 +131,33 @@ check-targets:
 	@mkdir -p $(CHECKS_DIR)
 	python3 -B scripts/check_targets.py --bank-def $(CHECK_BANK_DEF) --top-def $(CHECK_TOP_DEF) 2>&1 \
 	  | tee $(CHECKS_DIR)/targets.log
+
+# ---- The bank's port budgets against its four placed contexts
+#
+# Flat timing over both levels, at SS for the latest arrivals and at FF for the
+# earliest, turned into the input and output delays each bank instance needs,
+# and judged against the bank's budgets of the grade. It runs on the 900 MHz
+# assembly, whose budgets the plan derives from these figures.
+
+.PHONY: check-contexts check-contexts-bad
+check-contexts:
+	@mkdir -p $(CHECKS_DIR)/contexts
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/contexts/func_$$corner.log; \
+	  echo "contexts: func at $$corner, log $$log"; \
+	  env $(call check_timer_env,dlc_top,$$corner,func) $(PNR) scripts/bank_contexts.tcl > $$log 2>&1 || status=1; \
+	  grep '^contexts: ' $$log | grep -v 'read \|parasitics' || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "contexts: FAIL in at least one session"; else echo "contexts: PASS in every session"; fi; \
+	exit $$status
+
+# an input budget of 300 ps, which the latest functional input exceeds
+check-contexts-bad:
+	@mkdir -p $(BAD_DIR)
+	$(call expect_failure,contexts,env $(call check_timer_env,dlc_top,slow,func) \
+	  CHECK_BANK_BUDGETS="input 300 input_hold -25 output 500 output_hold -60 scan_input 800 scan_input_hold -10" \
+	  $(PNR) scripts/bank_contexts.tcl)
 
 # ---- Each check on a corrupted input, which must fail
 

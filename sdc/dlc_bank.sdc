@@ -91,23 +91,34 @@ set outside [at_mean_arrival clk]
 # At 800 MHz, split the period evenly with the top's register beside the bank.
 # Inputs may change from 25 ps before the mean edge, and outputs hold 60 ps
 # after it, for the top register's hold and the skew between the two
-# registers. The 900 MHz budgets are derived from the four placed contexts in
-# the plan's section on the speed grade.
+# registers. The 900 MHz budgets are derived from the four placed contexts at
+# 1.111 ns in the plan's section on the speed grade: the latest functional
+# input and output and the latest scan input of any context, rounded up to
+# 25 ps with at least 20 ps to spare. The functional hold budgets stay the
+# 800 MHz ones, which every context exceeds by more than 35 ps. The scan
+# inputs, which the top's chains reach late, keep a narrow window between
+# setup and hold: their hold budget takes the earliest context less at least
+# 15 ps, so that the bank's hold padding leaves room for setup. The scan
+# inputs' budgets count in functional mode only.
 set grade_budgets {
-  800 {input 600 input_hold -25 output 600 output_hold -60}
-  900 {input 600 input_hold -25 output 600 output_hold -60}
+  800 {input 600 input_hold -25 output 600 output_hold -60 scan_input 600 scan_input_hold -25}
+  900 {input 450 input_hold -25 output 500 output_hold -60 scan_input 800 scan_input_hold -10}
 }
 if {$mode eq "shift"} {
   set input_budget 4000
   set input_hold 0
   set output_budget 4000
   set output_hold 0
+  set scan_input_budget 4000
+  set scan_input_hold 0
 } else {
   set budgets [dict get $grade_budgets $grade]
   set input_budget [dict get $budgets input]
   set input_hold [dict get $budgets input_hold]
   set output_budget [dict get $budgets output]
   set output_hold [dict get $budgets output_hold]
+  set scan_input_budget [dict get $budgets scan_input]
+  set scan_input_hold [dict get $budgets scan_input_hold]
 }
 
 # registered reset from the top
@@ -145,8 +156,8 @@ set_output_delay {*}$outside -min $output_hold $status_outputs
 
 # scan chains and test controls
 set test_inputs [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$outside -max $input_budget $test_inputs
-set_input_delay {*}$outside -min $input_hold $test_inputs
+set_input_delay {*}$outside -max $scan_input_budget $test_inputs
+set_input_delay {*}$outside -min $scan_input_hold $test_inputs
 set scan_outputs [get_ports scan_out]
 set_output_delay {*}$outside -max $output_budget $scan_outputs
 set_output_delay {*}$outside -min $output_hold $scan_outputs

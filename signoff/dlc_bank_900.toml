@@ -17,12 +17,35 @@ name = "shift"
 sdc = ["sdc/dlc_bank.sdc"]
 vars = { SIGNOFF_MODE = "shift", DLC_GRADE = "900" }
 
-# Bank port budget of the grade, derived in the plan's section on the speed grade
+# Bank port budget of the grade, derived in the plan's section on the speed
+# grade: the scan inputs' hold budget is the loosest, the functional inputs'
+# tighter
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.025, 0.60]
-output_ns = [-0.06, 0.60]
+input_ns = [-0.010, 0.45]
+output_ns = [-0.06, 0.50]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.025, 0.45]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [-0.025, 0.45]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [-0.025, 0.45]
+
+# The scan inputs, which the top's chains reach later in functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.010, 0.80]
 
 [[timing.port]]
 name = "*"
