@@ -33,7 +33,8 @@ BANK_FLOW_NETLIST ?= build/dlc_bank/final.v
 .PHONY: help synth-bank synth-top equiv-bank equiv-bank-synth equiv-top-synth equiv-bank-eco counts ci ci-function ci-flow ci-early ci-grade
 
 help:
-	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff"
+	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff release"
+	@echo "900 MHz grade: grade signoff-900 checks-900 check-dropin check-800-defs run-picture-900"
 	@echo "hash ECO: eco-src eco-model-test eco-synth-bank eco-synth-top eco-bench"
 
 # ---- Synthesis
@@ -147,18 +148,37 @@ signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
 	for level in dlc_bank dlc_top dlc_bank_eco dlc_top_eco; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
+# The 900 MHz grade: build it, check that the 800 MHz final DEFs still equal
+# release 1.0.1's, and run the sign-off command on its bank, then on its top,
+# with the project's checks on its assembly alongside. Each step runs even
+# when an earlier one fails, and the target fails if any did. Run it after
+# make signoff, or alone; never beside another top-level sign-off.
+.PHONY: signoff-900
+signoff-900: grade check-800-defs
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) -k checks-900 > $(SIGNOFF_LOGS)/checks_900.log 2>&1 & checks=$$!; \
+	$(call signoff_level,dlc_bank_900) || status=1; \
+	$(call signoff_level,dlc_top_900) || status=1; \
+	wait $$checks || status=1; \
+	grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)' $(SIGNOFF_LOGS)/checks_900.log; \
+	for level in dlc_bank_900 dlc_top_900; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
+	exit $$status
+
 # The release runs: the sign-off command with its release bars on the ECO'd
-# levels, after make signoff, against the figures that runs/signoff.csv holds.
-# A release run cannot record figures, and nothing may be open. Each run writes
-# into a folder of its own under build/release, and the ECO'd top's run reads
-# the ECO'd bank's passing run of make signoff. They run one after the other,
-# since a top-level run needs most of the machine's memory.
+# levels and on the 900 MHz grade's, after make signoff and make signoff-900,
+# against the figures that runs/signoff.csv holds. A release run cannot record
+# figures, and nothing may be open. Each run writes into a folder of its own
+# under build/release, and each top's run reads its bank's passing run of
+# make signoff or make signoff-900. They run one after the other, since a
+# top-level run needs most of the machine's memory. RELEASE_LEVELS picks some.
 RELEASE_OUT = build/release
+RELEASE_LEVELS ?= dlc_bank_eco dlc_top_eco dlc_bank_900 dlc_top_900
 .PHONY: release
 release:
 	@mkdir -p $(RELEASE_OUT)
 	@status=0; \
-	for level in dlc_bank_eco dlc_top_eco; do \
+	for level in $(RELEASE_LEVELS); do \
 	  signoff run signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level > $(RELEASE_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(RELEASE_OUT)/$$level.log; \
 	done; \
@@ -184,6 +204,22 @@ run-pictures: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb build/dlc_ban
 	    test -s runs/img/$${level}_$${stage#3_}.png || { echo "pictures: none for $$level $$stage"; exit 1; }; \
 	  done; \
 	done; ls -l runs/img
+
+# draw the 900 MHz grade's routed bank and top as the others, into files named
+# after the run that RUN_PICTURE_RUN gives (r18 by default)
+RUN_PICTURE_RUN ?= r18
+.PHONY: run-picture-900
+run-picture-900: build/dlc_bank_900/final.def build/dlc_top_900/final.def
+	@mkdir -p runs/img
+	@for level in dlc_bank dlc_top; do \
+	  png=$(CURDIR)/runs/img/$${level}_900_$(RUN_PICTURE_RUN)_final.png; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(call picture_lefs,dlc_top_900)" \
+	    PICTURE_DEF=build/$${level}_900/final.def PICTURE_PNG=$$png \
+	    PICTURE_WIDTH=$$([ $$level = dlc_top ] && echo $(RUN_PICTURE_WIDTH_dlc_top) || echo $(RUN_PICTURE_WIDTH_dlc_bank)) \
+	    PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > build/$${level}_900/run_picture_final.log 2>&1; \
+	  test -s $$png || { echo "pictures: none for the 900 MHz $$level"; exit 1; }; \
+	done
 
 # draw the ECO'd bank and top as the frozen ones
 .PHONY: run-picture-eco
