@@ -8,7 +8,8 @@ the fix made in the plan, and the bench run or flow run that is to cover it.
 Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
 Rows E1 to E4 come from the review of the set-index hash ECO, which read the
 replacement mix, the ECO method and the hand-off against the requirements and
-the built design. Row F1 comes from a bench run added after release 1.0. Bench runs are named by their ``+test=`` value. Every bench
+the built design. Row F1 comes from a bench run added after release 1.0. Rows G1 to G5 come
+from the review of the plan for the 900 MHz speed grade (release 1.1). Bench runs are named by their ``+test=`` value. Every bench
 run named here passes in the sign-off command's bench check at both levels,
 and ``runs/`` records the layout runs.
 
@@ -232,3 +233,67 @@ and ``runs/`` records the layout runs.
        design is unchanged.
      - ``test=walk``, which also fails when the walk's wait count is
        inverted (top mutant 28)
+   * - G1
+     - A draft scaled the top's port budgets with the period, to 0.49 ns for
+       ingest and 0.54 ns for the list port. The card's neighbours do not get
+       faster with this clock, so a part signed off against those budgets
+       fails on the card; the ``list_ready`` paths would read -27 ps where
+       they stand at about -87 ps.
+     - serious
+     - The grade keeps the card's budgets, 0.55 ns for ingest, 0.60 ns for
+       the list port and 4 ns for the register port, each way, counted from
+       the mean clock arrival as at 800 MHz. Only the period and the bounds
+       derived from it follow the grade.
+     - the grade's constraints (``make check-constraints
+       CONSTRAINT_LEVELS=dlc_bank_900``) and the sign-off runs of
+       ``dlc_top_900`` in run R18, whose worst functional path runs from
+       ``list_ready``
+   * - G2
+     - A draft put an RTL change for timing into both grades. The 800 MHz
+       part is the frozen RTL with the hash ECO on its routed database; a
+       changed frozen RTL builds another database, the ECO'd bank's frozen
+       table no longer matches it, and the released layouts are lost.
+     - serious
+     - An RTL change for timing would be the 900 MHz grade's alone, in a
+       patch of its own over a copy of the ECO'd sources, with the bench
+       unchanged and passing. None was needed: the grade closes with
+       implementation changes only (Plan, section Speed grade 900 MHz).
+     - run R18: the grade synthesizes the ECO'd sources unchanged, and
+       ``make check-800-defs`` finds the 800 MHz final DEFs equal to
+       release 1.0.1's
+   * - G3
+     - Every means of closure edits a file that the 800 MHz build reads (the
+       bank constraints wrote 1,250 ps, and the fix, floorplan and clock
+       scripts are shared), and the content stamps would rebuild the 800 MHz
+       stages: the released part could change unseen.
+     - serious
+     - The grade has its own constraint values (chosen by ``DLC_GRADE``),
+       setup files (``flow/dlc_bank_900``, ``flow/dlc_top_900``) and build
+       folders. A shared script changes only behind a setting that the
+       grade's files alone make, and only where the 800 MHz final DEFs stay
+       byte for byte those of release 1.0.1. Their sums are committed in
+       ``runs/r16_final_defs.sha256``.
+     - ``make check-800-defs`` after every change of a shared file (runs R17
+       and R18)
+   * - G4
+     - The sign-off times the top against the bank's Liberty view, and flat
+       timing over both levels is the project's own check, tied to the
+       800 MHz levels and period. Both 900 MHz levels could pass while flat
+       timing fails, or flat timing could run at 1.25 ns.
+     - serious
+     - ``make checks-900`` runs scan shift, reset, flat timing in both modes
+       at SS and FF with the bank-crossing table, the clock and the targets
+       on the 900 MHz assembly with the grade's constraints at 1.111 ns. It
+       also judges the bank's port budgets against the four placed contexts
+       (``scripts/bank_contexts.tcl``).
+     - ``make checks-900`` and ``make check-bad-900`` in run R18
+   * - G5
+     - A draft let bank utilization rise inside the fixed outline. The ECO'd
+       bank routes at 53.3% against 52% within two points, about 70 um2 of
+       room, which upsizing and hold buffers at 1.111 ns would overrun.
+     - serious
+     - Utilization stays 52% within two points in the 800 MHz outline. The
+       grade's setup repair has threshold swaps, which keep a cell's
+       footprint, among its moves, and the top's fix stage takes out, or
+       moves loads ahead of, hold buffers that routed timing does not need.
+     - ``make checks-900`` (its targets check) in run R18

@@ -357,3 +357,105 @@ builds the bank, its views and the top, then the ECO'd bank and top, and runs
 every check even when an earlier one fails. Then run ``make release`` for the
 release runs of the ECO'd levels, and ``make handoff handoff-figures`` for the
 views and the figures of these notes.
+
+
+900 MHz grade
+=============
+
+Release 1.1 adds a 900 MHz grade of the block, ``dlc_top_900`` with its bank
+``dlc_bank_900``: the released design (``ID`` revision 0x02) with ``clk`` at
+1.111 ns. It is a drop-in for the 800 MHz block. Its outline, pins, pin
+layers, supply pins and bank and SRAM places are those above, and ``make
+check-dropin`` compares them. Everything else in these notes holds for it,
+with the figures of this section in place of those above.
+
+Every figure in this section comes from run R18, the grade's sign-off in the
+development build, and from that build's hand-off views as ``make
+handoff-figures HANDOFF_FIGURES_DESIGN=900`` measures them.
+
+Port budgets
+------------
+
+The budgets outside the block are the card's, as at 800 MHz: 550 ps for
+``ing_*``, 600 ps for ``list_*`` and 4 ns for ``reg_*``, each way, counted
+from the mean clock arrival. Only the period changes, so the block keeps
+1,111 - 40 - 600 = 471 ps for a list port path inside, against 610 ps at
+800 MHz. The resets' and the register-port crossings' bounds are 1.111 ns.
+
+Clock
+-----
+
+=========================================  ==========  ==========
+Figure                                     SS          FF
+=========================================  ==========  ==========
+Mean arrival of all 23,796 sinks           415.2 ps    237.6 ps
+Latest sink, late edge                     456.2 ps    265.2 ps
+Skew of all sinks                          18.0 ps     19.0 ps
+Mean arrival inside a bank, from its pin   195.1 ps    106.6 ps
+Latest bank sink from its pin, late edge   218.0 ps    122.2 ps
+=========================================  ==========  ==========
+
+=============  ============  ======================  ==========  ==========
+Instance       Orientation   Bank sinks, mean (SS)   Pin, SS     Pin, FF
+=============  ============  ======================  ==========  ==========
+``u_bank_sw``  R0            414.0 ps                218.9 ps    131.7 ps
+``u_bank_se``  MY            416.7 ps                221.6 ps    134.2 ps
+``u_bank_nw``  R0            415.7 ps                220.6 ps    133.3 ps
+``u_bank_ne``  MY            414.9 ps                219.8 ps    132.7 ps
+=============  ============  ======================  ==========  ==========
+
+The grade's tree balances about 33 ps later than the 800 MHz one, and its
+four bank pins lie within 2.7 ps of each other. ``reg_clk`` reaches its 67
+flops by 77.0 ps at SS with 1.3 ps of skew.
+
+Bank port budgets
+-----------------
+
+The Plan, section Speed grade 900 MHz, derives the grade's bank budgets from
+the four placed contexts at 1.111 ns. ``make checks-900`` checks them against
+the final contexts.
+
+=========================  =======================  ========================
+Mode                       Input delay, max / min   Output delay, max / min
+=========================  =======================  ========================
+``func``                   450 / -25 ps             500 / -60 ps
+``func``, ``scan_in``      800 / -10 ps
+``shift``                  4,000 / 0 ps             4,000 / 0 ps
+=========================  =======================  ========================
+
+On the hand-off views the worst slacks at the bank pins in ``func`` are as
+follows, setup at SS and hold at FF, with 5% OCV.
+
+=============  ==========  ==========  ===========  ==========
+Instance       In, setup   In, hold    Out, setup   Out, hold
+=============  ==========  ==========  ===========  ==========
+``u_bank_sw``  101.8 ps    51.7 ps     333.2 ps     107.2 ps
+``u_bank_se``  107.2 ps    48.8 ps     346.2 ps     94.3 ps
+``u_bank_nw``  75.9 ps     81.4 ps     315.5 ps     88.2 ps
+``u_bank_ne``  85.9 ps     71.5 ps     266.2 ps     87.0 ps
+=============  ==========  ==========  ===========  ==========
+
+Power
+-----
+
+Each SRAM is taken at 3.4 mW, the 800 MHz figure scaled with the clock.
+
+=========  =======  ===================================
+Level      Share    Measured
+=========  =======  ===================================
+bank       1.0%     0.92% on VDD, 0.88% on VSS
+top        2.0%     1.65% on VDD, 1.55% on VSS
+=========  =======  ===================================
+
+The top's analysis counts each bank with the power of the bank's own run,
+41.57 mW on ``test=workload`` at TT, and the whole block draws 214.9 mW in
+that run. The same bump map as at 800 MHz serves, since the grade's top grid
+and die are the same.
+
+Hand-off
+--------
+
+``make handoff`` writes the grade's views into ``build/handoff/900/dlc_bank``
+and ``build/handoff/900/dlc_top``, the same files as for the other designs.
+Its SDC files give ``clk`` a period of 1,111 ps in ``func``, and ``make``
+fails if they do not.

@@ -1003,3 +1003,119 @@ layout ECO replaces the cells of the mix and its inverse inside their fences
 and keeps the outline, pins and abstract. Each changed level has its own
 sign-off configuration, ``signoff/dlc_bank_eco.toml`` and
 ``signoff/dlc_top_eco.toml``, with the locked limits of the frozen level.
+
+Speed grade 900 MHz
+===================
+
+Release 1.1 adds a 900 MHz grade of the same part: the ECO'd design (the new
+set-index hash, ``ID`` revision 0x02) implemented again with ``clk`` at
+1.111 ns, as levels ``dlc_bank_900`` (placed four times) and ``dlc_top_900``.
+It is a drop-in for the card. Its bank abstract has the 800 MHz outline, pins
+and pin layers, and its top the same die, pins and bank and SRAM places
+(``make check-dropin``). Both grades build from one commit: ``make grade``
+builds the 900 MHz levels into ``build/dlc_bank_900`` and
+``build/dlc_top_900``, and the 800 MHz grade builds as released. No RTL
+changed for the grade.
+
+Budgets
+-------
+
+The card's neighbours do not get faster with the core clock, so the top's
+port budgets stay the card's: 550 ps for ingest, 600 ps for the list port and
+4 ns for the register port, each way, counted from the mean clock arrival.
+What is left inside shrinks by the 139 ps of the period.
+
+=====================  ========  ========================================
+Port group             Budget    Inside, 1,111 - 40 - budget
+=====================  ========  ========================================
+``ing_*`` in and out   550 ps    521 ps
+``list_*`` in and out  600 ps    471 ps
+``reg_*``              4 ns      5.96 ns of the 10 ns ``reg_clk`` period
+=====================  ========  ========================================
+
+The resets' and the crossings' ``set_max_delay`` bounds take the grade's
+period, 1,111 ps, and the constraints take all of these from ``DLC_GRADE``
+(800 by default). Scan shift stays at 10 ns.
+
+Bank port budget at 1.111 ns
+----------------------------
+
+At 800 MHz the bank's budgets were planned before layout (section Bank port
+budget). At 1.111 ns they are read from the four placed contexts instead.
+``scripts/bank_contexts.tcl`` times both levels flat, with each level's
+extracted wires, and turns the timing at each bank instance's pins into the
+input and output delays that the bank's constraints would need to stand for
+that context, counted from the mean clock arrival at the instance's
+registers: at SS the latest input arrival and the earliest required time of
+an output, at FF the earliest arrival and the latest hold requirement. The
+scan inputs are read apart, since in functional mode the top's chains reach
+them from the top's scan ports, whose 600 ps budget and route across the die
+put them about 350 ps after the functional inputs.
+
+The budgets come from the contexts of two builds, run R17's second layout
+and the first layout of run R18 (which had trial budgets of 475 ps, 525 ps
+and 825 ps). Each setup budget is the latest context rounded up to 25 ps with
+at least 20 ps to spare for the top. The functional hold budgets stay the
+800 MHz ones, which every context exceeds by more than 35 ps. The scan
+inputs' window is narrow: with a hold budget of -25 ps the bank padded each
+scan input with seven or eight hold buffers, and its scan-in paths met setup
+by only +6.4 ps (flow timing) with an 800 ps budget. Their hold budget is
+therefore the earliest context less 17 ps, -10 ps. The worst scan-in path
+of the final bank carries four hold buffers where the trial's carried seven,
+and meets setup by +42.3 ps in the flow's timing.
+
+=========================  =========  =========  ============  ===========
+Figure, ps                 Latest or  Budget     Final layout  To spare,
+                           earliest              (run R18)     final
+=========================  =========  =========  ============  ===========
+Functional input, SS       400.2      450        382.4         67.6
+Functional output, SS      455.1      500        455.5         44.5
+Scan input, SS             775.7      800        799.3         0.7
+Functional input, FF       14.3       -25        20.4          45.4
+Functional output, FF      3.9        -60        8.9           68.9
+Scan input, FF             7.1        -10        10.0          20.0
+=========================  =========  =========  ============  ===========
+
+The bank then has 1,111 - 40 - 450 = 621 ps for a registered input path,
+571 ps for an output path, and 271 ps for a scan input in functional mode.
+``make checks-900`` runs the same script on the final assembly and fails
+where a context needs more than its budget (``check-contexts``). On the final
+layout the north-west bank's latest scan input arrives 0.7 ps inside its
+budget; the flat timing of that crossing meets setup by 75.9 ps. One bank
+constraint set holds in all four contexts, and no useful skew is taken at
+the bank pins.
+
+What the implementation changed, and why
+-----------------------------------------
+
+The grade's own setup files (``flow/dlc_bank_900``, ``flow/dlc_top_900``)
+take the 800 MHz files and change only the following. Shared scripts gained
+hooks that only these files set, and the 800 MHz final DEFs, built again
+after each change, stayed byte for byte those of release 1.0.1 (``make
+check-800-defs``).
+
+* Pins and outline. Each floorplan copies every pin from the 800 MHz
+  floorplan's DEF, and the bank keeps the 800 MHz core size, so that the
+  grade is a drop-in.
+* Setup repair under the functional constraints. The flow leaves
+  ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair.
+  With them free, the constraints time paths from ``test_mode`` to
+  ``scan_out`` between ports that miss by about 4 ns. At 800 MHz the margin
+  hid it; at 1.111 ns setup repair took its target for out of reach and
+  stopped early, and the top missed by 157.5 ps in the bitmap's filter and
+  absorb paths (run R17, first layout). The grade repairs setup with the test
+  inputs held, and hold with them free, at high effort and closing the ends
+  within reach.
+* The top's fix stage. Hold repair pads the ``list_ready`` input, whose
+  600 ps budget leaves its registers the least room, for its shortest loads.
+  The fix stage takes hold buffers out where at least 30 ps of hold slack
+  stays. For the grade it also leaves out of its reckoning the buffers that
+  the repair would refuse to take out (those that drive a port buffer), so
+  that none is counted as gone ahead of another, and it may move a
+  setup-critical load ahead of kept buffers where that load's own hold slack
+  allows. In run R17 one load moved; in the final layout of run R18 no load
+  could move, and two buffers came out.
+* The bank's port budgets, as above.
+
+Clock tree balance points were left as built, and the bank grid kept its
+800 MHz straps: its static drop is within the bank's 1.0% share (run R18).
