@@ -219,6 +219,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 10,354 bank outline, 66,451 top die
      - ``r17_grade_900.rst``
+   * - R18
+     - dlc_bank_900, dlc_top_900
+     - signed off, the 900 MHz grade at 1.111 ns (development build)
+     - bank +41.3, top +30.3 (sign-off); flat +21.5 (project's check)
+     - 0
+     - bank +16.5, top +13.1 (sign-off); flat +12.4
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r18_grade_900_signoff.rst``
 
 Pictures
 --------
@@ -242,3 +252,14 @@ top's picture drawn from run R15 is the same file, byte for byte.
 .. image:: img/dlc_top_eco_final.png
    :width: 600
    :alt: routed ECO'd top
+
+The 900 MHz grade's routed levels of run R18, drawn by ``make
+run-picture-900``:
+
+.. image:: img/dlc_bank_900_r18_final.png
+   :width: 300
+   :alt: routed dlc_bank_900, run R18
+
+.. image:: img/dlc_top_900_r18_final.png
+   :width: 600
+   :alt: routed dlc_top_900, run R18
