@@ -229,6 +229,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 10,354 bank outline, 66,451 top die
      - ``r18_grade_900_signoff.rst``
+   * - R19
+     - all six levels, both grades
+     - release 1.1 signed off, one clean checkout of commit ec0de2d
+     - 800 MHz as R16; 900 MHz bank +41.3, top +30.3, flat +21.5
+     - 0
+     - 800 MHz as R16; 900 MHz bank +16.5, top +13.1, flat +12.4
+     - 0
+     - 0
+     - as R16 and R18 (same final DEFs)
+     - ``r19_release_1_1.rst``
 
 Pictures
 --------
