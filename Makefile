@@ -165,24 +165,71 @@ signoff-900: grade check-800-defs
 	for level in dlc_bank_900 dlc_top_900; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
-# The release runs: the sign-off command with its release bars on the ECO'd
-# levels and on the 900 MHz grade's, after make signoff and make signoff-900,
-# against the figures that runs/signoff.csv holds. A release run cannot record
-# figures, and nothing may be open. Each run writes into a folder of its own
-# under build/release, and each top's run reads its bank's passing run of
-# make signoff or make signoff-900. They run one after the other, since a
-# top-level run needs most of the machine's memory. RELEASE_LEVELS picks some.
+# A release signs each level off once, with the sign-off command's release
+# bars, in which an open item fails, so it stops before the build when
+# signoff/pending or tb/pending holds a row. Each run writes where a plain run
+# would (build/signoff/NAME), because a top's levels check reads its bank's
+# passing run there, and its log into build/release. The banks run side by
+# side while the project's checks run on the four assemblies, one set after
+# another. The tops then run one after the other and never beside another top,
+# since a top-level run needs most of the machine's memory. A top whose bank
+# failed in the same release is not run. A release run cannot record figures,
+# so a change that moves them is recorded first in a plain run with
+# SIGNOFF_ARGS=--record. RELEASE_LEVELS picks some levels.
 RELEASE_OUT = build/release
-RELEASE_LEVELS ?= dlc_bank_eco dlc_top_eco dlc_bank_900 dlc_top_900
-.PHONY: release
-release:
+RELEASE_BANKS = dlc_bank_eco dlc_bank_900
+RELEASE_TOPS = dlc_top_eco dlc_top_900 dlc_top_900_metal
+RELEASE_LEVELS ?= $(RELEASE_BANKS) $(RELEASE_TOPS)
+RELEASE_CHECKS ?= checks checks-eco checks-900 checks-metal
+release_bank_dlc_top_eco = dlc_bank_eco
+release_bank_dlc_top_900 = dlc_bank_900
+release_bank_dlc_top_900_metal = dlc_bank_900
+release_run = signoff run signoff/$(1).toml --release > $(RELEASE_OUT)/$(1).log 2>&1
+release_time = echo "release: $$(date -u +%H:%M) $(1)"
+
+.PHONY: release release-pending
+release: release-pending final-bank abstract-bank final-top eco-bank eco-synth-top eco-top grade metal metal-synth \
+  check-800-defs check-dropin
 	@mkdir -p $(RELEASE_OUT)
+	@rm -f $(foreach name,$(RELEASE_LEVELS) $(RELEASE_CHECKS),$(RELEASE_OUT)/$(name).log)
 	@status=0; \
+	$(call release_time,commit $$(git describe --always --dirty 2>/dev/null || echo unknown)); \
+	$(call release_time,checks $(RELEASE_CHECKS)); \
+	( failed=0; for target in $(RELEASE_CHECKS); do \
+	    $(MAKE) -k $$target > $(RELEASE_OUT)/$$target.log 2>&1 || failed=1; \
+	  done; exit $$failed ) & checks=$$!; \
+	bank_jobs=""; \
+	for level in $(filter $(RELEASE_BANKS),$(RELEASE_LEVELS)); do \
+	  $(call release_time,$$level); \
+	  $(call release_run,$$level) & bank_jobs="$$bank_jobs $$!"; \
+	done; \
+	for job in $$bank_jobs; do wait $$job || status=1; done; \
+	for pair in $(foreach top,$(filter $(RELEASE_TOPS),$(RELEASE_LEVELS)),$(top):$(filter $(release_bank_$(top)),$(RELEASE_LEVELS))); do \
+	  level=$${pair%%:*}; bank=$${pair#*:}; \
+	  if [ -n "$$bank" ] && ! tail -n 1 $(RELEASE_OUT)/$$bank.log | grep -q '^SIGNOFF PASS'; then \
+	    $(call release_time,$$level not run: its bank $$bank did not pass); status=1; continue; \
+	  fi; \
+	  $(call release_time,$$level); \
+	  $(call release_run,$$level) || status=1; \
+	done; \
+	$(call release_time,waiting for the checks); \
+	wait $$checks || status=1; \
+	$(call release_time,done); \
+	for target in $(RELEASE_CHECKS); do \
+	  grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)' $(RELEASE_OUT)/$$target.log | sed "s/^/$$target: /"; \
+	done; \
 	for level in $(RELEASE_LEVELS); do \
-	  signoff run signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level > $(RELEASE_OUT)/$$level.log 2>&1 || status=1; \
-	  tail -n 1 $(RELEASE_OUT)/$$level.log; \
+	  [ -f $(RELEASE_OUT)/$$level.log ] && tail -n 1 $(RELEASE_OUT)/$$level.log; \
 	done; \
 	exit $$status
+
+# fail on any row of the pending lists, which a release run would fail on
+release-pending:
+	@rows=$$(cat signoff/pending tb/pending 2>/dev/null | grep -Ev '^[[:space:]]*(#|$$)' || true); \
+	if [ -n "$$rows" ]; then \
+	  echo "$$rows"; echo "release: the pending lists hold rows, and every release run would fail on them"; exit 1; \
+	fi; \
+	echo "release: nothing pending"
 
 # ---- Pictures for the run records
 

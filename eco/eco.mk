@@ -13,6 +13,8 @@ eco-src: $(ECO_SRC)/applied
 # Copy the frozen sources, apply the patch with no fuzz, and regenerate the
 # directed cases and hash vectors from the patched model. A dry run comes
 # first, so that a patch that does not apply cleanly leaves no half-patched copy.
+# The stamp holds the sums of every file of the copy, so that what reads it
+# follows the patched content rather than the time of the copy.
 $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_FROZEN_FILES)
 	@echo "eco: copying $(ECO_FOLDERS) into $(ECO_SRC)"
 	rm -rf $(ECO_SRC)
@@ -25,7 +27,9 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_FROZEN_FILES)
 	cd $(ECO_SRC) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
 	@echo "eco: regenerating the directed cases from the patched model"
 	python3 -B $(ECO_SRC)/tests/cases/gen_cases.py
-	touch $@
+	rm -f $(ECO_SRC)/patch_check.log
+	cd $(ECO_SRC) && find . -type f -not -name 'applied*' -not -name '*.pyc' | LC_ALL=C sort | xargs sha256sum > applied.new
+	mv $(ECO_SRC)/applied.new $@
 
 # check that the patch still applies to the frozen sources, without a copy
 eco-check-patch:
@@ -46,14 +50,15 @@ eco-model-test: $(ECO_SRC)/applied
 
 # Synthesize in the patched copy with the frozen script and constraints, the
 # way synth-bank and synth-top do. The top differs from the frozen one only in
-# the ID revision.
+# the ID revision. Each stamp reads the patched sources and constraints that
+# its synthesis reads, so that a changed patch line synthesizes again.
 ECO_SYNTH_SETTINGS = $(SYNTH_SETTINGS) eco
 
 build/dlc_bank_eco/synth.stamp: $(ECO_SRC)/applied FORCE
-	$(call content_stamp,$(ECO_SRC)/applied $(SYNTH_SCRIPT),$(ECO_SYNTH_SETTINGS))
+	$(call content_stamp,$(addprefix $(ECO_SRC)/,$(BANK_SOURCES) sdc/dlc_bank.sdc) $(SYNTH_SCRIPT),$(ECO_SYNTH_SETTINGS))
 
 build/dlc_top_eco/synth.stamp: $(ECO_SRC)/applied FORCE
-	$(call content_stamp,$(ECO_SRC)/applied $(SYNTH_SCRIPT) $(SYNTH_BLOCK_LIB),$(ECO_SYNTH_SETTINGS))
+	$(call content_stamp,$(addprefix $(ECO_SRC)/,$(TOP_SOURCES) sdc/dlc_top.sdc) $(SYNTH_SCRIPT) $(SYNTH_BLOCK_LIB),$(ECO_SYNTH_SETTINGS))
 
 build/dlc_bank_eco/synth.v build/dlc_top_eco/synth.v: build/%_eco/synth.v: build/%_eco/synth.stamp
 	@echo "synthesis: patched $* into build/$*_eco"

@@ -239,6 +239,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - as R16 and R18 (same final DEFs)
      - ``r19_release_1_1.rst``
+   * - R20
+     - dlc_bank_eco in the 800 MHz ECO'd assembly
+     - bank port budgets against the four placed contexts, on release 1.0.1's layouts (no build)
+     - least margin -301.6, the scan input of ``u_bank_ne`` at 901.6 ps against 600 ps (other setup budgets +96.3 and more)
+     -
+     - least margin +37.5 (hold budgets at FF)
+     -
+     -
+     -
+     - ``r20_800_bank_budgets.rst``
 
 Pictures
 --------

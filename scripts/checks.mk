@@ -78,13 +78,16 @@ check-scan-top:
 	  --bank-netlist $(CHECK_BANK_NETLIST) --out $(CHECKS_DIR)/scan_dlc_top 2>&1 | tee $(CHECKS_DIR)/scan_dlc_top.log
 
 # ---- Four-state reset simulation: RTL, synthesized and stitched netlists
+#
+# The bench clocks the core at the period of CHECK_GRADE, which the script
+# reads from the top's constraints.
 
 check-reset:
 	@mkdir -p $(CHECKS_DIR)
 	SIM="$(SIM)" python3 -B scripts/reset_x.py --rtl $(CHECK_RTL) \
 	  --netlist synthesized $(CHECK_TOP_SYNTH) $(CHECK_BANK_SYNTH) \
 	  --netlist stitched $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
-	  --id $(CHECK_ID) --out $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset.log
+	  --id $(CHECK_ID) --grade $(CHECK_GRADE) --out $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset.log
 
 # ---- Flat timing and clock over both levels, one corner and mode a session
 
@@ -181,7 +184,7 @@ check-bad:
 	python3 -B scripts/bad_inputs.py clock_capacitance $(call check_spef,TOP,dlc_top,slow) $(BAD_DIR)/dlc_top_clock.spef
 	python3 -B scripts/bad_inputs.py bank_moved $(CHECK_TOP_DEF) $(BAD_DIR)/dlc_top_bank_moved.def
 	$(call expect_failure,scan,SIM="$(SIM)" python3 -B scripts/scan_shift.py dlc_bank --netlist $(BAD_DIR)/dlc_bank_scan_enable.v --out $(BAD_DIR)/scan)
-	$(call expect_failure,reset,SIM="$(SIM)" python3 -B scripts/reset_x.py --netlist synthesized $(BAD_DIR)/dlc_top_list_valid.v $(CHECK_BANK_SYNTH) --id $(CHECK_ID) --out $(BAD_DIR)/reset)
+	$(call expect_failure,reset,SIM="$(SIM)" python3 -B scripts/reset_x.py --netlist synthesized $(BAD_DIR)/dlc_top_list_valid.v $(CHECK_BANK_SYNTH) --id $(CHECK_ID) --grade $(CHECK_GRADE) --out $(BAD_DIR)/reset)
 	$(call expect_failure,flat,env $(call check_timer_env,dlc_top,slow,func) CHECK_TOP_SPEF=$(BAD_DIR)/dlc_top_clock.spef $(PNR) scripts/flat_timing.tcl)
 	$(call expect_failure,clock,env $(call check_timer_env,dlc_top,slow,func) CHECK_TOP_SPEF=$(BAD_DIR)/dlc_top_clock.spef $(PNR) scripts/clock_tree.tcl)
 	$(call expect_failure,clock_bank,env $(call check_timer_env,dlc_bank,slow,func) CHECK_BANK_SPEF=$(BAD_DIR)/dlc_bank_clock.spef $(PNR) scripts/clock_tree.tcl)

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -12,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist_models import CheckError, read_netlists, used_cells, write_cell_models  # noqa: E402
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "reset_x_tb.sv")
+TOP_SDC = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "sdc", "dlc_top.sdc")
 SRAM_MODELS = ["macros/fakeregfile_128x64.v", "macros/fakeram_256x64.v"]
 
 
@@ -19,12 +21,26 @@ def progress(text):
     print(f"reset: {text}", flush=True)
 
 
-def run_bench(name, files, folder, timeout, id_value):
+def grade_period_ps(grade):
+    # the core clock period of a speed grade, from the top's constraints
+    with open(TOP_SDC) as handle:
+        match = re.search(r"^set grade_periods \{([^}]*)\}", handle.read(), re.MULTILINE)
+    if not match:
+        raise CheckError(f"no grade_periods table in {TOP_SDC}")
+    words = match.group(1).split()
+    periods = dict(zip(words[0::2], words[1::2]))
+    if len(words) % 2 or grade not in periods:
+        raise CheckError(f"no period of grade {grade} in the table {{{match.group(1)}}} of {TOP_SDC}")
+    return int(periods[grade])
+
+
+def run_bench(name, files, folder, timeout, id_value, period_ps):
     # run the bench in the four-state simulator and return its verdict
-    id_file = os.path.join(folder, "id_value.svh")
-    with open(id_file, "w") as handle:
+    defines = os.path.join(folder, "bench_defines.svh")
+    with open(defines, "w") as handle:
         handle.write(f"`define RESET_X_ID_VALUE 32'h{id_value:08X}\n")
-    files = [id_file] + files
+        handle.write(f"`define RESET_X_CLK_PERIOD_PS {period_ps}\n")
+    files = [defines] + files
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
@@ -65,11 +81,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
     parser.add_argument("--id", default="444C4301", help="the value that the ID register must read, in hex")
+    parser.add_argument("--grade", required=True, help="the speed grade, whose core clock period the bench takes")
     arguments = parser.parse_args()
     try:
         id_value = int(arguments.id, 16)
     except ValueError:
         raise CheckError(f"--id {arguments.id} is not a hex number")
+    period_ps = grade_period_ps(arguments.grade)
+    progress(f"grade {arguments.grade}: core clock period {period_ps} ps")
     results = {}
 
     # run the RTL with models of the kit cells that it instantiates
@@ -81,7 +100,8 @@ def main():
                 raise CheckError(f"no source {path}")
         models = write_cell_models({"ICGx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"},
                                    os.path.join(folder, "models"))
-        results["rtl"] = run_bench("rtl", arguments.rtl + SRAM_MODELS + models + [BENCH], folder, arguments.timeout, id_value)
+        results["rtl"] = run_bench("rtl", arguments.rtl + SRAM_MODELS + models + [BENCH], folder, arguments.timeout, id_value,
+                                   period_ps)
 
     # run each pair of netlists with Liberty cell models
     for name, top, bank in arguments.netlist:
@@ -94,7 +114,8 @@ def main():
             if module not in modules:
                 raise CheckError(f"{name}: no module {module} in the netlists")
         models = write_cell_models(used_cells(modules, ["dlc_top"]), os.path.join(folder, "models"))
-        results[name] = run_bench(name, models + SRAM_MODELS + netlists + [BENCH], folder, arguments.timeout, id_value)
+        results[name] = run_bench(name, models + SRAM_MODELS + netlists + [BENCH], folder, arguments.timeout, id_value,
+                                  period_ps)
 
     if not results:
         raise CheckError("nothing to run: give --rtl or --netlist")

@@ -2,7 +2,10 @@
 `timescale 1ns/1ps
 module reset_x_tb;
 
-  localparam real CLK_HALF_NS = 0.625;
+  // the core clock period of the grade, given by the check in ps
+  localparam int CLK_PERIOD_PS = `RESET_X_CLK_PERIOD_PS;
+  localparam int CLK_HIGH_PS = CLK_PERIOD_PS / 2;
+  localparam int CLK_LOW_PS = CLK_PERIOD_PS - CLK_HIGH_PS;
   localparam real REG_CLK_HALF_NS = 5.0;
   localparam int RESET_NS = 80;
   localparam int RUN_CYCLES = 600;
@@ -36,8 +39,15 @@ module reset_x_tb;
   int unknown_scan = 0;
   int ready_cycle = -1;
   int errors = 0;
+  realtime first_edge_time;
 
-  always #(CLK_HALF_NS) clk = ~clk;
+  // Split an odd period into whole picoseconds, low first, so that 1.111 ns
+  // stays 1.111 ns at the bench's 1 ps precision.
+  always begin
+    #(CLK_LOW_PS / 1000.0) clk = 1'b1;
+    #(CLK_HIGH_PS / 1000.0) clk = 1'b0;
+  end
+
   always #(REG_CLK_HALF_NS) reg_clk = ~reg_clk;
 
   dlc_top dut (
@@ -66,6 +76,16 @@ module reset_x_tb;
   // count the edges since the reset pins fell at time 0
   always @(posedge clk) begin
     core_edges <= core_edges + 1;
+  end
+
+  // measure the core clock period over 100 cycles
+  always @(posedge clk) begin
+    if (core_edges == 0) begin
+      first_edge_time = $realtime;
+    end else if (core_edges == 100) begin
+      $display("reset: core clock period %.3f ns over 100 cycles, given %0d ps", ($realtime - first_edge_time) / 100.0,
+               CLK_PERIOD_PS);
+    end
   end
 
   always @(posedge reg_clk) begin
