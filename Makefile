@@ -21,6 +21,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
+include eco/metal.mk
 include flow/grade.mk
 -include model/model.mk
 include scripts/checks.mk

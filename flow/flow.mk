@@ -21,11 +21,11 @@ BANK_FLOW_NETLIST = build/dlc_bank/3_place.v
 # scripts of each stage
 FLOW_COMMON = flow/lib/read_design.tcl flow/lib/save.tcl flow/lib/scan.tcl flow/lib/floorplan_util.tcl
 FLOW_FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/lib/floorplan.tcl
-FLOW_PLACE_SCRIPTS = $(FLOW_COMMON) flow/lib/place.tcl flow/lib/report.tcl
+FLOW_PLACE_SCRIPTS = $(FLOW_COMMON) flow/lib/place.tcl flow/lib/spare_islands.tcl flow/lib/report.tcl
 FLOW_CLOCK_SCRIPTS = $(FLOW_COMMON) flow/lib/clock.tcl flow/lib/report.tcl
-FLOW_GLOBAL_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/report.tcl
-FLOW_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/route.tcl flow/lib/report.tcl
-FLOW_FIX_SCRIPTS = $(FLOW_COMMON) flow/lib/extract.tcl flow/lib/fix.tcl flow/lib/report.tcl
+FLOW_GLOBAL_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/report.tcl flow/lib/eco_hooks.tcl tools/layout_hooks.tcl
+FLOW_ROUTE_SCRIPTS = $(FLOW_COMMON) flow/lib/route.tcl flow/lib/report.tcl flow/lib/eco_hooks.tcl tools/layout_hooks.tcl
+FLOW_FIX_SCRIPTS = $(FLOW_COMMON) flow/lib/extract.tcl flow/lib/fix.tcl flow/lib/report.tcl flow/lib/eco_hooks.tcl tools/layout_hooks.tcl
 FLOW_FINAL_SCRIPTS = $(FLOW_COMMON) flow/lib/final.tcl flow/lib/report.tcl
 FLOW_ABSTRACT_SCRIPTS = $(FLOW_COMMON) flow/lib/abstract.tcl
 
@@ -162,7 +162,7 @@ build/%/final.gds: build/%/final.def flow/lib/merge_gds.py
 	@echo "layout: GDS of $*"
 	$(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=build/$*/final.def \
 	  -rd lef_files="$(call gds_lefs,$*)" -rd gds_files="$(GDS_CELLS) $(GDS_BLOCKS_$*)" \
-	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$(patsubst %_900,%,$(patsubst %_eco,%,$*)) -rd gds_file=$@ \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd design=$(patsubst %_900,%,$(patsubst %_eco,%,$(patsubst %_metal,%,$*))) -rd gds_file=$@ \
 	  -r flow/lib/merge_gds.py 2>&1 | tee build/$*/final_gds.log
 	@test -s $@ || { echo "layout: no $@"; exit 1; }
 
@@ -232,6 +232,20 @@ build/%/final.png: build/%/final.def flow/lib/picture.tcl
 check-floorplan: build/dlc_bank/3_place.odb build/dlc_top/3_place.odb
 	python3 scripts/check_floorplan.py dlc_bank
 	python3 scripts/check_floorplan.py dlc_top
+
+# the 900 MHz grade's levels, with their spare islands
+.PHONY: check-floorplan-900 check-floorplan-bad-900
+check-floorplan-900: build/dlc_bank_900/3_place.odb build/dlc_top_900/3_place.odb
+	python3 scripts/check_floorplan.py dlc_bank_900
+	python3 scripts/check_floorplan.py dlc_top_900
+
+# one island of the grade's bank without its XOR2, which must fail
+check-floorplan-bad-900: BAD_DIR = build/checks_900/bad
+check-floorplan-bad-900: build/dlc_bank_900/3_place.odb
+	@mkdir -p $(BAD_DIR)
+	python3 -B scripts/bad_inputs.py island_cell_removed build/dlc_bank_900/3_place.def $(BAD_DIR)/dlc_bank_900_island.def
+	$(call expect_failure,floorplan_islands,python3 -B scripts/check_floorplan.py dlc_bank_900 --def $(BAD_DIR)/dlc_bank_900_island.def)
+	@grep '^FAIL' $(BAD_DIR)/floorplan_islands.log
 
 # ---- Constraint gaps at placement
 

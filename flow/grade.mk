@@ -54,15 +54,15 @@ grade: final-bank-900 abstract-bank-900 final-top-900
 
 # The stamp reads the patched sources themselves, so that a change to the
 # patch synthesizes the grade again.
-build/dlc_bank_900/synth.stamp: $(ECO_SRC)/applied FORCE
-	$(call content_stamp,$(addprefix $(ECO_SRC)/,$(BANK_SOURCES) sdc/dlc_bank.sdc) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS) grade=$(GRADE))
+build/dlc_bank_900/synth.stamp: $(GRADE_SRC)/applied FORCE
+	$(call content_stamp,$(addprefix $(GRADE_SRC)/,$(BANK_SOURCES) sdc/dlc_bank.sdc) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS) grade=$(GRADE))
 
-build/dlc_top_900/synth.stamp: $(ECO_SRC)/applied FORCE
-	$(call content_stamp,$(addprefix $(ECO_SRC)/,$(TOP_SOURCES) sdc/dlc_top.sdc) $(SYNTH_SCRIPT) $(SYNTH_BLOCK_LIB),$(SYNTH_SETTINGS) grade=$(GRADE))
+build/dlc_top_900/synth.stamp: $(GRADE_SRC)/applied FORCE
+	$(call content_stamp,$(addprefix $(GRADE_SRC)/,$(TOP_SOURCES) sdc/dlc_top.sdc) $(SYNTH_SCRIPT) $(SYNTH_BLOCK_LIB),$(SYNTH_SETTINGS) grade=$(GRADE))
 
 build/dlc_bank_900/synth.v build/dlc_top_900/synth.v: build/%_900/synth.v: build/%_900/synth.stamp
 	@echo "synthesis: patched $* at the 900 MHz grade into build/$*_900"
-	cd $(ECO_SRC) && DLC_GRADE=$(GRADE) $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) $* $(CURDIR)/build/$*_900 $(THREADS) \
+	cd $(GRADE_SRC) && DLC_GRADE=$(GRADE) $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) $* $(CURDIR)/build/$*_900 $(THREADS) \
 	  2>&1 | tee $(CURDIR)/build/$*_900/synth.log
 	@cat build/$*_900/synth_counts.txt
 

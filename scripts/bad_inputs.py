@@ -142,14 +142,32 @@ def def_pin_moved(text, pin, microns):
     return text[:found.start(2)] + moved + text[found.end(3):], found.group(1), f"({old})", f"({moved})"
 
 
+def island_cell_removed(source, target, instance):
+    # take one spare cell out of a placed DEF, with its pins on the nets
+    with open(source) as handle:
+        text = handle.read()
+    entry = re.compile(r"\n\s+- " + re.escape(instance) + r" \S+ [^;]*;")
+    found = entry.search(text)
+    if not found:
+        raise SystemExit(f"bad inputs: no component {instance} in {source}")
+    text = text[:found.start()] + text[found.end():]
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    text = text[:count.start(1)] + str(int(count.group(1)) - 1) + text[count.end(1):]
+    text, pins = re.subn(r" \( " + re.escape(instance) + r" \S+ \)", "", text)
+    with open(target, "w") as handle:
+        handle.write(text)
+    print(f"bad inputs: {target}: {instance} removed with its {pins} pins")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a corrupted copy of one check input.")
-    parser.add_argument("kind", choices=["scan_enable", "output_driver", "clock_capacitance", "bank_moved", "pin_moved"])
+    parser.add_argument("kind", choices=["scan_enable", "output_driver", "clock_capacitance", "bank_moved", "pin_moved",
+                                         "island_cell_removed"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port", default="list_valid")
     parser.add_argument("--factor", type=float, default=40.0)
-    parser.add_argument("--instance", default="u_bank_nw")
+    parser.add_argument("--instance", help="instance to move or remove: u_bank_nw, or spare_island_0_xor2_0")
     parser.add_argument("--microns", type=float, default=20.0)
     parser.add_argument("--pin", help="signal pin to move, the first one by default")
     parser.add_argument("--offset", type=float, default=0.144)
@@ -161,7 +179,9 @@ def main():
     elif arguments.kind == "clock_capacitance":
         clock_capacitance(arguments.source, arguments.target, arguments.factor)
     elif arguments.kind == "bank_moved":
-        bank_moved(arguments.source, arguments.target, arguments.instance, arguments.microns)
+        bank_moved(arguments.source, arguments.target, arguments.instance or "u_bank_nw", arguments.microns)
+    elif arguments.kind == "island_cell_removed":
+        island_cell_removed(arguments.source, arguments.target, arguments.instance or "spare_island_0_xor2_0")
     else:
         pin_moved(arguments.source, arguments.target, arguments.pin, arguments.offset)
     return 0

@@ -20,6 +20,19 @@ CHAINS = {"dlc_bank": {"clk": 8}, "dlc_top": {"clk": 7, "reg_clk": 1}}
 FIRST_PORT = {"dlc_bank": 0, "dlc_top": 32}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+# spare islands of the 900 MHz grade: the plan's mix, share and reach
+ISLAND_LEVELS = ("dlc_bank_900", "dlc_top_900")
+ISLAND_MIX = {"flop": (None, 2), "nand2": ("NAND2x1_ASAP7_75t_R", 2), "nor2": ("NOR2x1_ASAP7_75t_R", 2),
+              "inv": ("INVx1_ASAP7_75t_R", 2), "aoi22": ("AOI22x1_ASAP7_75t_R", 1),
+              "oai22": ("OAI22x1_ASAP7_75t_R", 1), "ao22": ("AO22x1_ASAP7_75t_R", 1),
+              "xor2": ("XOR2x1_ASAP7_75t_R", 1), "buf": ("BUFx2_ASAP7_75t_R", 1),
+              "tiehi": ("TIEHIx1_ASAP7_75t_R", 1), "tielo": ("TIELOx1_ASAP7_75t_R", 1)}
+ISLAND_SHARE_PERCENT = (0.8, 1.6)  # island cells among the level's logic cells
+ISLAND_REACH_UM = 25.0             # from any row point where logic stands
+ISLAND_BIN_UM = 5.0
+ISLAND_FOCUS = {"dlc_top_900": ("u_regs", "u_round_tag", "u_list_out")}
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
 failures = []
 
 
@@ -529,13 +542,192 @@ def check_layers(level, design, macros, settings, views):
         result("bank abstract pin layers", layers <= {"M4", "M6"}, f"{sorted(layers)}")
 
 
+def overlaps(box, other):
+    return box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]
+
+
+def free_spans(row, keepouts):
+    # the parts of a row that no keep-out covers
+    left, y, right = row
+    spans = [(left, right)]
+    for box in keepouts:
+        if box[1] >= y + 0.27 or box[3] <= y:
+            continue
+        cut = []
+        for start, end in spans:
+            if box[2] <= start or box[0] >= end:
+                cut.append((start, end))
+                continue
+            if box[0] > start:
+                cut.append((start, box[0]))
+            if box[2] < end:
+                cut.append((box[2], end))
+        spans = cut
+    return spans
+
+
+def check_islands(level, design, macros, settings):
+    print("check: spare islands")
+    components = design["components"]
+    name_pattern = re.compile(r"spare_island_(\d+)_([a-z0-9]+)_(\d+)$")
+    islands = {}
+    for name, component in components.items():
+        match = name_pattern.match(name)
+        if match:
+            island = islands.setdefault(int(match.group(1)), {})
+            island.setdefault(match.group(2), {})[int(match.group(3))] = (name, component)
+    result("islands found", len(islands) > 0, f"{len(islands)}")
+    if not islands:
+        return
+
+    # each island's mix, masters and placement status
+    flop_masters = {}
+    for name, component in components.items():
+        if component[0].startswith("SDF") and not name.startswith("spare_island_"):
+            flop_masters[component[0]] = flop_masters.get(component[0], 0) + 1
+    flop_master = max(flop_masters, key=flop_masters.get) if flop_masters else None
+    wrong_mix = []
+    unplaced = []
+    for index, island in sorted(islands.items()):
+        for kind, (master, count) in ISLAND_MIX.items():
+            cells = island.get(kind, {})
+            master = master or flop_master
+            if sorted(cells) != list(range(count)) or any(component[0] != master for _, component in cells.values()):
+                wrong_mix.append(f"island {index} {kind}: {len(cells)} of {master}")
+        for kind in island:
+            if kind not in ISLAND_MIX:
+                wrong_mix.append(f"island {index}: unknown kind {kind}")
+        unplaced += [name for cells in island.values() for name, component in cells.values() if component[1] != "PLACED"]
+    size = sum(count for _, count in ISLAND_MIX.values())
+    result("island mix", not wrong_mix, f"{len(islands) - len({entry.split(':')[0] for entry in wrong_mix})} of "
+           f"{len(islands)} islands hold {size} cells each, flops {flop_master}" + (f", first wrong {wrong_mix[0]}" if wrong_mix else ""))
+    result("island cells placed, not fixed", not unplaced, f"{len(unplaced)} otherwise" + (f", first {unplaced[0]}" if unplaced else ""))
+
+    # count against the level's logic cells
+    logic = {name: component for name, component in components.items()
+             if not PHYSICAL.match(component[0]) and not macros[component[0]]["block"]
+             and not name.startswith("spare_island_")}
+    cells = sum(len(group) for island in islands.values() for group in island.values())
+    share = 100.0 * cells / len(logic)
+    low, high = ISLAND_SHARE_PERCENT
+    result("island share of the cells", low <= share <= high,
+           f"{len(islands)} islands, {cells} cells, {share:.2f}% of {len(logic)} logic cells, {low}% to {high}%")
+
+    # every spare input on its own island's tie nets, B pins high and the rest low
+    nets_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            nets_of[(inst, pin)] = net
+    miswired = []
+    for index, island in sorted(islands.items()):
+        high, low = f"spare_island_{index}_high", f"spare_island_{index}_low"
+        for kind, group in island.items():
+            for name, component in group.values():
+                pins = {pin: shapes for pin, shapes in macros[component[0]]["pins"].items() if pin not in ("VDD", "VSS")}
+                for pin in pins:
+                    net = nets_of.get((name, pin))
+                    if kind == "tiehi":
+                        wanted = high
+                    elif kind == "tielo":
+                        wanted = low
+                    elif pin in ("Y", "QN", "CLK", "SE", "SI"):
+                        continue
+                    else:
+                        wanted = high if pin.startswith("B") else low
+                    if net != wanted:
+                        miswired.append(f"{name}/{pin} on {net}, not {wanted}")
+        for net in (high, low):
+            strangers = [inst for inst, _ in design["nets"].get(net, []) if inst not in
+                         {name for group in island.values() for name, _ in group.values()}]
+            if strangers:
+                miswired.append(f"{net} reaches {strangers[0]}")
+    result("spare inputs tied within their island", not miswired, f"{len(miswired)} wrong" + (f", first {miswired[0]}" if miswired else ""))
+
+    # the spare flops on the core clock
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT":
+                drivers[net] = ("PIN", pin)
+            elif inst != "PIN" and pin in ("QN", "Q", "Y", "GCLK", "L", "H"):
+                drivers[net] = (inst, pin)
+    design.setdefault("pin_net", nets_of)
+    flops = [name for island in islands.values() for name, _ in island.get("flop", {}).values()]
+    clocks = [clock_of(design, flop, drivers) for flop in flops]
+    off = [flop for flop, clock in zip(flops, clocks) if clock != "clk"]
+    result("spare flops clocked by clk", not off, f"{len(flops) - len(off)} of {len(flops)}" + (f", first off {off[0]}" if off else ""))
+
+    # islands clear of macros and their halo, blockages and fences
+    halo = float(settings["macro_row_halo"])
+    keepouts = []
+    for component in components.values():
+        if macros[component[0]]["block"]:
+            box = placed_box(component, macros)
+            keepouts.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+    keepouts += [box for _, box in design["blockages"]]
+    keepouts += list(design["regions"].values())
+    intruders = [name for island in islands.values() for group in island.values() for name, component in group.values()
+                 if any(overlaps(placed_box(component, macros), box) for box in keepouts)]
+    result("islands clear of macros, blockages and fences", not intruders,
+           f"{len(intruders)} cells on {len(keepouts)} keep-outs" + (f", first {intruders[0]}" if intruders else ""))
+
+    # Reach: from every point of the free rows in a 5 um bin that holds a
+    # logic cell, the distance to the nearest island's centre. Buffers don't
+    # count, as the flow script's don't: those on long wires, as in the die's
+    # margins, are no place for a change.
+    centres = []
+    for island in islands.values():
+        boxes = [placed_box(component, macros) for group in island.values() for _, component in group.values()]
+        centres.append((sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                        sum(box[1] + box[3] for box in boxes) / 2 / len(boxes)))
+    occupied = set()
+    for component in logic.values():
+        if component[0].startswith(("BUF", "HB")):
+            continue
+        box = placed_box(component, macros)
+        occupied.add((int((box[0] + box[2]) / 2 // ISLAND_BIN_UM), int((box[1] + box[3]) / 2 // ISLAND_BIN_UM)))
+    worst = (0.0, None)
+    points = 0
+    for row in design["rows"]:
+        y = row[1] + 0.135
+        for start, end in free_spans(row, keepouts):
+            x = start + 0.25
+            while x < end:
+                if (int(x // ISLAND_BIN_UM), int(y // ISLAND_BIN_UM)) in occupied:
+                    distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+                    points += 1
+                    if distance > worst[0]:
+                        worst = (distance, (x, y))
+                x += 0.5
+    where = f" at ({worst[1][0]:.1f} {worst[1][1]:.1f})" if worst[1] else ""
+    result("island reach", points > 0 and worst[0] <= ISLAND_REACH_UM,
+           f"{worst[0]:.1f} um from the farthest of {points} row points where logic stands{where}, at most {ISLAND_REACH_UM}")
+
+    # Focus: the cells of each focus instance have islands nearer, on the
+    # mean, than the level's logic cells have.
+    def nearest(component):
+        box = placed_box(component, macros)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        return min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+
+    focus = ISLAND_FOCUS.get(level, ())
+    if focus:
+        overall = sum(nearest(component) for component in logic.values()) / len(logic)
+    for instance in focus:
+        members = [component for name, component in logic.items() if name.lstrip("\\").startswith(instance + ".")]
+        mean = sum(nearest(component) for component in members) / len(members) if members else float("inf")
+        result(f"islands at {instance}", bool(members) and mean < overall,
+               f"its {len(members)} cells {mean:.1f} um from an island on the mean, the level's {overall:.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
-    parser.add_argument("level", choices=["dlc_bank", "dlc_top"])
+    parser.add_argument("level", choices=["dlc_bank", "dlc_top", "dlc_bank_900", "dlc_top_900"])
     parser.add_argument("--def", dest="def_file", help="placed DEF, default build/LEVEL/3_place.def")
     parser.add_argument("--setup", help="flow settings, default flow/LEVEL/setup.tcl")
     arguments = parser.parse_args()
     level = arguments.level
+    kind = level.removesuffix("_900")
     def_file = arguments.def_file or f"build/{level}/3_place.def"
     setup = arguments.setup or f"flow/{level}/setup.tcl"
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
@@ -545,8 +737,8 @@ def main():
     lefs = [os.path.join(platform, "lef", name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
     lefs += [os.path.join(platform, "lef", f"{name}.lef") for name in tcl_list(settings["macro_masters"])]
-    views = "build/dlc_bank/dlc_bank.lef"
-    if level == "dlc_top":
+    views = f"build/{level.replace('dlc_top', 'dlc_bank')}/dlc_bank.lef"
+    if kind == "dlc_top":
         lefs.append(views)
     macros = read_lef_macros(lefs)
     design = read_def(def_file)
@@ -554,9 +746,9 @@ def main():
 
     unplaced = [name for name, component in design["components"].items() if component[1] == "UNPLACED"]
     result("every instance placed", not unplaced, f"{len(unplaced)} unplaced")
-    check_utilization(level, design, macros, settings)
+    check_utilization(kind, design, macros, settings)
     check_keepouts(design, macros, settings)
-    if level == "dlc_bank":
+    if kind == "dlc_bank":
         check_bank_macros(design, macros, settings)
         names = tcl_list(settings["region_cells"])[0::2] + ["input_registers"]
         check_regions(design, names)
@@ -580,9 +772,11 @@ def main():
         if register_port:
             gap = register_port[1] - design["die"][1]
             result("register port at the south end", gap <= 2.0, f"{gap:.2f} um from the south edge")
-    check_pins(level, design, macros)
-    check_chains(level, design, settings)
-    check_layers(level, design, macros, settings, views)
+    check_pins(kind, design, macros)
+    check_chains(kind, design, settings)
+    check_layers(kind, design, macros, settings, views)
+    if level in ISLAND_LEVELS:
+        check_islands(level, design, macros, settings)
 
     if failures:
         print(f"check: {level} FAIL, {len(failures)} failed: {', '.join(failures)}")

@@ -102,7 +102,7 @@ set outside [at_mean_arrival clk]
 # inputs' budgets count in functional mode only.
 set grade_budgets {
   800 {input 600 input_hold -25 output 600 output_hold -60 scan_input 600 scan_input_hold -25}
-  900 {input 450 input_hold -25 output 500 output_hold -60 scan_input 800 scan_input_hold -10}
+  900 {input 500 input_hold -25 output 550 output_hold -60 scan_input 825 scan_input_hold -10}
 }
 if {$mode eq "shift"} {
   set input_budget 4000

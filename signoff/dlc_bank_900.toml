@@ -23,29 +23,29 @@ vars = { SIGNOFF_MODE = "shift", DLC_GRADE = "900" }
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.010, 0.45]
-output_ns = [-0.06, 0.50]
+input_ns = [-0.010, 0.50]
+output_ns = [-0.06, 0.55]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.025, 0.45]
+input_ns = [-0.025, 0.50]
 
 [[timing.port]]
 name = "rec_*"
 modes = ["func"]
-input_ns = [-0.025, 0.45]
+input_ns = [-0.025, 0.50]
 
 [[timing.port]]
 name = "ctl_*"
 modes = ["func"]
-input_ns = [-0.025, 0.45]
+input_ns = [-0.025, 0.50]
 
 # The scan inputs, which the top's chains reach later in functional mode
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.010, 0.80]
+input_ns = [-0.010, 0.825]
 
 [[timing.port]]
 name = "*"

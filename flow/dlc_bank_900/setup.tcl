@@ -20,3 +20,10 @@ set design_settings {
   set_opt_config -close_reachable 1
   set_effort high
 }
+
+# Spare islands for metal-only changes: about 1% of the cells, with an island
+# within 25 um of every cell (flow/lib/spare_islands.tcl).
+set spare_island_share 0.01
+set spare_island_reach 25.0
+set spare_island_clock clk
+set spare_island_focus {}

@@ -16,3 +16,11 @@ set design_settings {
   set_opt_config -close_reachable 1
   set_effort high
 }
+
+# Spare islands for metal-only changes: about 1% of the cells, with an island
+# within 25 um of every cell, and more at the register block, the round
+# tagger and the list port, which hold most of what software sees.
+set spare_island_share 0.01
+set spare_island_reach 25.0
+set spare_island_clock clk
+set spare_island_focus {u_regs 4 u_round_tag 2 u_list_out 2}

@@ -19,6 +19,10 @@ source flow/$::env(FLOW_LEVEL)/route.tcl
 source flow/$::env(FLOW_LEVEL)/fix.tcl
 set ::clock_tree_built 1
 source flow/lib/read_design.tcl
+source flow/lib/eco_hooks.tcl
+
+# keep the nets that a metal-only change reads on its layers
+route_eco_hooks
 set block [ord::get_db_block]
 set report [open $results_dir/fix_cells.rpt w]
 

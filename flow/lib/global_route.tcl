@@ -7,6 +7,10 @@ source flow/$::env(FLOW_LEVEL)/clock.tcl
 source flow/$::env(FLOW_LEVEL)/route.tcl
 set ::clock_tree_built 1
 source flow/lib/read_design.tcl
+source flow/lib/eco_hooks.tcl
+
+# keep the nets that a metal-only change reads on its layers
+route_eco_hooks
 
 # route on the level's own layers, the clock on the upper ones
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers

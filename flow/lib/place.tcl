@@ -14,8 +14,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # place globally for timing and routes, with the chains still open
 global_placement -timing_driven -routability_driven -density $place_density
 
+# add the spare islands where the level has them, before the chains take their flops
+if {[info exists spare_island_share]} {
+  source flow/lib/spare_islands.tcl
+}
+
 # stitch the chains by location
 stitch_scan_chains $scan_chains $scan_first_port $scan_pin_edge $sync_first_stage_pattern
+
+# keep repair off the spare flops too, now that they are stitched
+if {[info exists spare_flops]} {
+  foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+  }
+}
 
 # add spare cells in each fence, for the later ECO
 foreach name $spare_regions {
