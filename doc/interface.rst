@@ -266,6 +266,14 @@ logged in the newest round, so no page is lost. ``CNT_LATE`` counts it and
 late: a marker logs no page, and a disabled source belongs to the newest round
 by rule.
 
+On revision 0x03, a page record of a source whose ``SRC_ENABLE`` bit is clear
+at the record's tagging edge sets ``FLAGS`` bit 6. The bit is taken as it
+stands just before that edge, as for the tag, so a write to ``SRC_ENABLE`` that
+takes effect at the tagging edge applies only to later records. The record is
+logged in the newest round as usual, and a marker never sets the flag. The flag
+is set at the edge after the tagging edge, the second edge after the record's
+acceptance, and a read that takes effect at any later edge returns it.
+
 
 Arming a round
 --------------
@@ -385,13 +393,16 @@ them to predict the order of run words and which pages can spill.
    below 64 GB when frame[39:24] == 0, region index = frame[23:9]
 
 The rotations depend on the part, which you can tell by the revision field of
-``ID`` (bits 7:0). The hash ECO changed only the rotations.
+``ID`` (bits 7:0). The hash ECO changed only the rotations. Revision 0x03
+keeps the mix of revision 0x02, so the values given for 0x02 below hold for it
+as well.
 
 ========  ======  ======  ======  ======  ======  ======
 Revision  r1      r2      r3      r4      r5      r6
 ========  ======  ======  ======  ======  ======  ======
 0x01      5       12      3       10      7       14
 0x02      4       11      6       15      2       9
+0x03      4       11      6       15      2       9
 ========  ======  ======  ======  ======  ======  ======
 
 Bank 0 is ``u_bank_sw``, 1 ``u_bank_se``, 2 ``u_bank_nw`` and 3 ``u_bank_ne``.
@@ -416,10 +427,10 @@ Frame             Bank  Set, 0x01   Tag, 0x01     Set, 0x02   Tag, 0x02
 0xFF_FFFF_FFFF    0     0xFF        0x3FFF_FFFF   0xFF        0x3FFF_FFFF
 ================  ====  ==========  ============  ==========  ============
 
-Because the run words of a round follow the set index, the two revisions send
-the same round in a different order. A round that logs only frames 0x20 and
-0x1000 sends the run of 0x1000 first on revision 0x01 and the run of 0x20
-first on revision 0x02.
+Because the run words of a round follow the set index, revisions 0x01 and
+0x02 send the same round in a different order. A round that logs only frames
+0x20 and 0x1000 sends the run of 0x1000 first on revision 0x01 and the run of
+0x20 first on revision 0x02.
 
 Tables and spills
 -----------------
@@ -601,7 +612,9 @@ is ignored. Bits not listed read as zero and are ignored on write.
      - RO
      - 0x444C_43\ *rr*
      - [31:8] 0x444C43. [7:0] revision *rr*, 0x01 before the hash ECO and
-       0x02 after it. The revision names the set-index mix (section Page
+       0x02 after it. Revision 0x03, read as 0x444C_4303, is the 900 MHz
+       part after its metal-only ECO. It carries revision 0x02's mix and adds
+       ``FLAGS`` bit 6. The revision names the set-index mix (section Page
        placement).
    * - 0x01
      - ``STATUS``
@@ -643,8 +656,9 @@ is ignored. Bits not listed read as zero and are ignored on write.
      - Listed below.
 
 The revision in ``ID`` tells you which set-index mix the engine carries, and
-so the order of run words across sets. Revision 0x01 carries the mix given
-under Page placement.
+so the order of run words across sets, and whether ``FLAGS`` bit 6 is
+implemented. Revisions 0x02 and 0x03 carry one mix and send a round's words in
+the same order.
 
 ``STATUS`` bits 16 and 17 are never set together. Bit 16 is set from an
 accepted arm to completion, and bit 17 from completion to the transfer of the
@@ -662,18 +676,21 @@ Code   Arm result
 6      too far
 =====  ================================================
 
-=====  ================================================
-Bit    Flag
-=====  ================================================
-0      an arm was refused as busy
-1      an arm was refused with cuts missing
-2      an arm was refused as the wrong round
-3      an arm was refused as too far
-4      a spill at or above 64 GB was dropped
-5      a late record was seen
-=====  ================================================
+=====  ================================================  =========
+Bit    Flag                                              Revisions
+=====  ================================================  =========
+0      an arm was refused as busy                        all
+1      an arm was refused with cuts missing              all
+2      an arm was refused as the wrong round             all
+3      an arm was refused as too far                     all
+4      a spill at or above 64 GB was dropped             all
+5      a late record was seen                            all
+6      a page record of a disabled source was accepted   0x03
+=====  ================================================  =========
 
-A flag set in the same cycle as your write of 1 to it stays set.
+Bit 6 reads 0 on revisions 0x01 and 0x02, where writing it has no effect. A
+flag set in the same cycle as your write of 1 to it stays set, and a core
+reset clears every flag.
 
 =======  ==================  ================================================
 Address  Counter             Counts
@@ -801,6 +818,12 @@ either.
    * - A register write and records of the affected source in flight
      - The write takes effect at one ``clk`` edge during the access. A record
        accepted during the access is tagged by the state before or after it.
+   * - A ``SRC_ENABLE`` write while a page record of the affected source is
+       tagged
+     - The record is tagged by the bit before or after the write. On revision
+       0x03, ``FLAGS`` bit 6 follows the same value of the bit as the record's
+       round, so it is set exactly when the record was tagged as from a
+       disabled source.
    * - A counter read while it counts
      - The value at one edge during the access.
    * - A ``FLAGS`` clear and a new setting of the same flag in one cycle

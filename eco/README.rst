@@ -87,3 +87,46 @@ the repository root, with paths that start ``a/`` and ``b/``, for example::
 
 A change to a frozen file that the patch touches can stop it from applying.
 ``make eco-check-patch`` shows this at once.
+
+Revision 0x03
+=============
+
+Revision 0x03 is the first metal-only change of the 900 MHz grade. It adds
+``FLAGS`` bit 6, which a page record of a disabled source sets, and raises the
+``ID`` revision to 0x03 (Interface, sections Tagging and Register map). Its
+sources start from the grade's base in ``build/grade/src``, the ECO'd sources
+with ``grade_hooks.patch``, which keeps the nets that the change reads under
+their names. ``make metal-src`` copies them into ``build/metal/src``, applies
+``flag_eco.patch`` and then ``flag_bench.patch``, both without fuzz, and
+generates the directed cases again from the patched model.
+
+===================================  ===================================================
+File                                 Change
+===================================  ===================================================
+``rtl/top/dlc_round_tag.sv``         new output ``e1_disabled``, the OR over the lanes
+                                     of a page record whose source is disabled,
+                                     registered at E1 beside ``e1_late``
+``rtl/top/dlc_top.sv``               ``e1_disabled`` from the tagger to the registers
+``rtl/top/dlc_regs.sv``              ``flags`` seven bits wide, bit 6 set by
+                                     ``e1_disabled``, the clear from
+                                     ``access_wdata[6:0]``, ``FLAGS`` read with bit 6,
+                                     ``ID`` revision 0x03
+``model/dlc_model.py``               ``ID`` value, ``FLAGS`` bit 6 and its self-tests
+``tb`` (``flag_bench.patch``)        ``ID`` value and the checks of ``FLAGS`` bit 6
+===================================  ===================================================
+
+The patch keeps the register stage that the gate change builds from spares.
+The tagger registers the term at E1 and the flag takes it at the next edge, so
+equivalence matches both flops, ``u_round_tag.e1_disabled`` and
+``u_regs.flags[6]``. The kept nets ``flags_select``, ``flags_write`` and
+``read_value`` keep their form, so the flag's next state is
+``~rst & (e1_disabled | (flags[6] & ~(flags_write & access_wdata[6])))`` and
+bit 6 of ``read_value`` takes ``flags_select & flags[6]`` in both the
+resynthesized RTL and the gate change.
+
+``make metal-model-test`` runs the patched model's self-tests, checks the
+regenerated cases against their generator and replays them. The regenerated
+cases differ from revision 0x02's in the ``ID`` read of ``basic`` and in the
+three ``FLAGS`` reads of ``rounds`` that follow a page of disabled source 2.
+Write either patch again as under Changing the patch, against a copy of
+``build/grade/src`` for ``a/`` and your edited copy for ``b/``.
