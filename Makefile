@@ -23,6 +23,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include eco/metal.mk
 include flow/grade.mk
+include flow/metal.mk
 -include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -37,6 +38,7 @@ help:
 	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff release"
 	@echo "900 MHz grade: grade signoff-900 checks-900 check-dropin check-800-defs run-picture-900"
 	@echo "hash ECO: eco-src eco-model-test eco-synth-bank eco-synth-top eco-bench"
+	@echo "metal-only ECO of the grade: grade-src metal-src metal-model-test metal-synth metal-reach metal-reach-bad metal checks-metal signoff-metal"
 
 # ---- Synthesis
 
@@ -105,12 +107,17 @@ ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 	signoff run signoff/dlc_bank.toml --early build/dlc_bank/3_place.def --out $(CI_OUT)/dlc_bank_early
 	signoff run signoff/dlc_top.toml --early build/dlc_top/synth.v --out $(CI_OUT)/dlc_top_early
 
-# What differs at the 900 MHz grade: its configurations and design files, and
-# its bank through placement at 1.111 ns with the constraint check.
-ci-grade: build/dlc_bank_900/3_place.odb
+# What differs at the 900 MHz grade: its configurations and design files, the
+# metal-only ECO's too with its patched model, and its bank through placement
+# at 1.111 ns with the constraint check and the floorplan check, spare islands
+# included.
+ci-grade: build/dlc_bank_900/3_place.odb metal-src
 	signoff run signoff/dlc_bank_900.toml --only lock,design --out $(CI_OUT)/dlc_bank_900_design
 	signoff run signoff/dlc_top_900.toml --only lock,design --out $(CI_OUT)/dlc_top_900_design
+	signoff run signoff/dlc_top_900_metal.toml --only lock,design --out $(CI_OUT)/dlc_top_900_metal_design
+	$(MAKE) metal-model-test
 	$(MAKE) check-constraints CONSTRAINT_LEVELS=dlc_bank_900
+	python3 scripts/check_floorplan.py dlc_bank_900
 
 # ---- Sign-off and hand-off
 

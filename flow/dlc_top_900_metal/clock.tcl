@@ -1,0 +1,2 @@
+# Top clock tree settings of the metal-only ECO: the grade's
+source flow/dlc_top_900/clock.tcl
