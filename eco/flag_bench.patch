@@ -56,7 +56,30 @@ diff -u a/tb/dlc_tb.sv b/tb/dlc_tb.sv
    // write the source mask
    task automatic write_enable(input logic [15:0] enable);
      open_window();
-@@ -1778,7 +1805,7 @@
+@@ -1631,6 +1658,11 @@
+   endfunction
+ 
+   // start from random inputs and state, then reset both domains at the minimum length
++  // A second start in one run keeps the test controls low: the checks stay
++  // armed from the first, and a scan shift through the gate-level chains
++  // would upset the state they watch before the reset.
++  logic start_test_noise = 1'b1;
++
+   task automatic start_run();
+     logic [63:0] value;
+     random_inputs = 1'b1;
+@@ -1642,8 +1674,8 @@
+       reg_write = value[1];
+       reg_addr = value[9:2];
+       reg_wdata = value[41:10];
+-      scan_en = value[42];
+-      test_mode = value[43];
++      scan_en = value[42] & start_test_noise;
++      test_mode = value[43] & start_test_noise;
+       scan_in = {value[63:44], value[19:0]};
+     end
+ 
+@@ -1778,7 +1810,7 @@
                       above_64g_missing));
      end
      reg_read32(ADDR_FLAGS, data);
@@ -65,7 +88,7 @@ diff -u a/tb/dlc_tb.sv b/tb/dlc_tb.sv
        fail($sformatf("%s: FLAGS reads %h, required %h, possible %h", what, data, flags_required, flags_possible));
      end
    endtask
-@@ -1873,7 +1900,7 @@
+@@ -1873,7 +1905,7 @@
  
    // Log frames 0x1000 and 0x20 alone in a round and compare their run order with
    // the ID revision. Revision 0x01 carries the first mix, which sends 0x1000
@@ -74,7 +97,7 @@ diff -u a/tb/dlc_tb.sv b/tb/dlc_tb.sv
    task automatic check_revision_order();
      logic [31:0] id;
      logic [35:0] first_base;
-@@ -1881,6 +1908,7 @@
+@@ -1881,6 +1913,7 @@
      case (id[7:0])
        8'h01: first_base = 36'h100;
        8'h02: first_base = 36'h2;
@@ -82,7 +105,7 @@ diff -u a/tb/dlc_tb.sv b/tb/dlc_tb.sv
        default: begin
          fail($sformatf("ID revision %h names no set-index mix", id[7:0]));
          return;
-@@ -1914,9 +1942,7 @@
+@@ -1914,9 +1947,7 @@
      end else if (address == ADDR_SRC_ENABLE) begin
        write_enable(data[15:0]);
      end else if (address == ADDR_FLAGS) begin
@@ -93,7 +116,7 @@ diff -u a/tb/dlc_tb.sv b/tb/dlc_tb.sv
      end else begin
        reg_write32(address, data);
      end
-@@ -3614,6 +3640,423 @@
+@@ -3614,6 +3645,423 @@
      check_counters("end of random");
    endtask
  
@@ -517,7 +540,7 @@ diff -u a/tb/dlc_tb.sv b/tb/dlc_tb.sv
  
    // select and run the test
    initial begin
-@@ -3658,6 +4101,12 @@
+@@ -3658,6 +4106,13 @@
        "drain": run_drain();
        "walk": run_walk();
        "regs": run_regs();
@@ -525,6 +548,7 @@ diff -u a/tb/dlc_tb.sv b/tb/dlc_tb.sv
 +        // run the register checks first: the sign-off takes at most twelve
 +        // runs, so this run stands in for regs too
 +        run_regs();
++        start_test_noise = 1'b0;
 +        run_flag6();
 +      end
        "random": run_random();

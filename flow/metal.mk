@@ -121,3 +121,10 @@ signoff-metal: metal metal-synth
 	grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)' $(SIGNOFF_LOGS)/checks_metal.log; \
 	tail -n 1 $(SIGNOFF_LOGS)/$(METAL).log; \
 	exit $$status
+
+# copy the metal level's picture into runs/img, named after the run that
+# RUN_PICTURE_RUN gives
+.PHONY: run-picture-metal
+run-picture-metal: build/$(METAL)/metal.png
+	@mkdir -p runs/img
+	cp build/$(METAL)/metal.png runs/img/$(METAL)_$(RUN_PICTURE_RUN)_spares.png
