@@ -9,7 +9,8 @@ Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
 Rows E1 to E4 come from the review of the set-index hash ECO, which read the
 replacement mix, the ECO method and the hand-off against the requirements and
 the built design. Row F1 comes from a bench run added after release 1.0. Rows G1 to G5 come
-from the review of the plan for the 900 MHz speed grade (release 1.1). Bench runs are named by their ``+test=`` value. Every bench
+from the review of the plan for the 900 MHz speed grade (release 1.1), and rows H1 to H4 from the
+review of the plan for spare cells and a metal-only ECO (release 1.2). Bench runs are named by their ``+test=`` value. Every bench
 run named here passes in the sign-off command's bench check at both levels,
 and ``runs/`` records the layout runs.
 
@@ -297,3 +298,48 @@ and ``runs/`` records the layout runs.
        footprint, among its moves, and the top's fix stage takes out, or
        moves loads ahead of, hold buffers that routed timing does not need.
      - ``make checks-900`` (its targets check) in run R18
+   * - H1
+     - Mapping the difference between the new and the base netlist onto
+       spares gives no small patch. Two syntheses differ by hundreds of
+       cells (334 for the revision alone in release 1.0), and the changed
+       register ``answer_rdata[6]`` has a cone of 45 inputs. With the
+       tagger's stage and four 16-to-1 selects of ``SRC_ENABLE`` the patch
+       would need over 100 cells of types that no island holds.
+     - serious
+     - The gate patch (``eco/flag_gates.tcl``) is written by hand on named
+       nets of the base netlist with island cell types only: 12 gates and
+       2 flops. The grade's base keeps those nets under their names
+       (``eco/grade_hooks.patch``) and routes them on M2 to M4, the layers
+       the change may use. Equivalence against the resynthesized patched
+       RTL is the proof. Before the base is signed off, ``make metal-reach``
+       shows on the routed base that every net the patch reads exists and
+       lies on M2 to M4, and that each gate has a free spare of its kind
+       within reach.
+     - ``make metal-reach`` and ``make metal-reach-bad`` (a missing net
+       fails it), and the equivalence check of ``dlc_top_900_metal``, in
+       run R21
+   * - H2
+     - The island mix named MUX2, which the kit's libraries do not have, so
+       creating islands by master name fails.
+     - minor
+     - Each island holds one AO22 in its place.
+     - the floorplan check of the islands' mix (``scripts/check_floorplan.py``)
+       in CI and in run R21
+   * - H3
+     - A register stage left to the layout makes the flag set at E2 where the
+       RTL sets it at E1, and equivalence fails on an unmatched flop.
+     - minor
+     - The stage is in the RTL patch: the tagger registers the
+       disabled-source term at E1, as it does ``e1_late``, and the gate
+       patch takes a spare flop for it.
+     - the equivalence check of ``dlc_top_900_metal`` in run R21, and
+       ``test=flag6``
+   * - H4
+     - Software that reads revision 0x03 finds no row in the rotation table
+       and cannot predict the order of run words.
+     - minor
+     - The table gains a row 0x03 with revision 0x02's rotations, and the
+       ``ID`` field reads 0x03 as revision 0x02's mix with ``FLAGS`` bit 6.
+     - the bench's run-order check, which reads the revision from ``ID`` and
+       expects revision 0x02's order for 0x03, in every bench run of
+       ``dlc_top_900_metal``

@@ -345,17 +345,21 @@ Target                     Builds
                            the sign-off command on the bank, the top, the
                            ECO'd bank and the ECO'd top, and the project's
                            own checks on both assemblies
-``make release``           the sign-off command's release runs on the
-                           ECO'd levels, after ``make signoff``
+``make release``           every released level built and signed off once,
+                           with the release bars, and the project's checks
+                           on every released assembly
 ``make handoff``           the hand-off views above, in ``build/handoff``
 ``make handoff-figures``   the clock, crossing and pin figures of these
                            notes, measured on the hand-off views
 =========================  ==================================================
 
-To rebuild both designs from a clean checkout, run ``make signoff``. It
-builds the bank, its views and the top, then the ECO'd bank and top, and runs
-every check even when an earlier one fails. Then run ``make release`` for the
-release runs of the ECO'd levels, and ``make handoff handoff-figures`` for the
+To rebuild both designs from a clean checkout while you work, run ``make
+signoff``. It builds the bank, its views and the top, then the ECO'd bank and
+top, and runs every check even when an earlier one fails. A release is built
+and signed off by ``make release`` alone, on a clean checkout with nothing
+pending: it signs each released level off once with the release bars, which
+compare the figures with those that a run with ``SIGNOFF_ARGS=--record``
+wrote into ``runs/signoff.csv``. ``make handoff handoff-figures`` gives the
 views and the figures of these notes.
 
 
@@ -459,3 +463,127 @@ Hand-off
 and ``build/handoff/900/dlc_top``, the same files as for the other designs.
 Its SDC files give ``clk`` a period of 1,111 ps in ``func``, and ``make``
 fails if they do not.
+
+
+Spare cells and metal-only changes
+==================================
+
+Release 1.2 lays out the 900 MHz grade again with spare cells, so that a
+later change to it can be made in metal alone: the base layers of both
+levels stay, and only wires and vias change. The first such change is
+``ID`` revision 0x03, which adds ``FLAGS`` bit 6 (Interface, section
+Registers). The changed top is its own level, ``dlc_top_900_metal``, with
+``dlc_bank_900`` unchanged in all four places. The 800 MHz grade has no
+spares beyond the hash regions' own. Every figure in this section comes from
+run R21, the development build of release 1.2.
+
+Spare inventory
+---------------
+
+The spares stand in islands of 15 cells: two scan flops (``SDFHx1``), two
+each of NAND2, NOR2 and INV, one each of AOI22, OAI22, AO22, XOR2 and BUFx2,
+all of x1 drive and RVT, and the island's own TIEHI and TIELO. Inputs named
+B are tied high and all others low. The flops are clocked by the tree,
+stitched into the scan chains, and have ``D`` tied low. The Plan, section
+Spare islands, gives their placement.
+
+=====================  ==================  ==================
+Spares                 ``dlc_bank_900``    ``dlc_top_900``
+=====================  ==================  ==================
+Islands                20                  34
+Spare flops            40                  68
+NAND2, NOR2, INV       40 each             68 each
+AOI22, OAI22, AO22,    20 each             34 each
+XOR2, BUFx2
+Share of logic cells   1.17%               1.32%
+Taken by revision      --                  2 flops, 6 INV,
+0x03                                       4 AOI22, 2 AO22
+=====================  ==================  ==================
+
+The bank's hash regions keep their own spares (168 cells). The island cells
+are named ``spare_island_N_<kind>_<k>``, for example
+``spare_island_14_aoi22_0``, and the ties ``spare_island_N_high`` and
+``spare_island_N_low``. A spare is free while its inputs are on its island's
+ties.
+
+The top also keeps, under their names and on M2 to M4, the nets that a change
+to the tagger or the register block is likely to read: ``lane_page[0..3]``,
+``u_round_tag.lane_enabled[0..3]``, ``u_regs.flags_select``,
+``u_regs.flags_write`` and ``u_regs.read_value[31:0]``, with the outputs of
+the ``access_wdata`` registers and the whole core reset tree. Register
+outputs keep their names in any case. A register drives its complement
+(``QN``).
+
+Making a metal-only change
+--------------------------
+
+To change the grade's top in metal alone, you work through these steps. The
+file names are those of revision 0x03.
+
+#. Write the change into the Interface and the model first. Put the RTL and
+   model change into a patch over the grade's sources (``eco/flag_eco.patch``)
+   and the bench change into another (``eco/flag_bench.patch``), both listed
+   in ``METAL_PATCHES`` of ``eco/metal.mk``. ``make metal-src`` applies them
+   to a copy in ``build/metal/src`` and regenerates the directed cases, and
+   ``make metal-model-test`` runs the patched model. Keep any new register
+   stage in the RTL, where the gates will have it, or equivalence fails on an
+   unmatched flop.
+#. Run the bench on the patched design, for example ``python3 -B
+   scripts/run_bench.py designs/dlc_top_900_metal.json --only flag6`` with
+   ``SIM`` set to the simulator (``tools/tools.mk``). The sign-off takes at
+   most twelve runs, so a new run may have to stand in for another.
+#. ``make metal-synth`` synthesizes the patched RTL. That netlist is only the
+   reference of equivalence; the layout never reads it.
+#. Write the gate patch by hand (``eco/flag_gates.tcl``). ``patch_nets``
+   names the base nets that it reads, by name or by a driving pin, and
+   ``tree`` lets a net stand for its buffer tree. ``patch_gates`` lists each
+   gate with its spare kind and its pins, on patch nets, new ``metal_*`` nets
+   or the island's ``high`` and ``low``. ``patch_moves`` moves every reader
+   of a base net to another net. Use only the island kinds, and the
+   registers' complements.
+#. ``make metal-reach`` runs the stage's search on the routed base. It fails
+   where a net is missing or has wire above M4, or where a gate's spare adds
+   more than 40 um of wire over the least its nets allow. Run it before the
+   base is signed off, since the base layers cannot change afterwards.
+#. ``make metal`` runs the stage, the final database, GDS and pictures. Read
+   ``build/dlc_top_900_metal/metal_eco.rpt`` (each spare taken, each pin and
+   reader moved, each net changed, the router's violations) and
+   ``metal_masks.rpt`` (cells and masks against the base). Only M2 to M4 and
+   V1 to V3 may change. A path through spares that misses setup is mended by
+   nearer spares or a second spare buffer, never by a base-layer change.
+#. Update the ``[frozen]`` reason in ``signoff/dlc_top_900_metal.toml`` and
+   the ``ID`` value that the project's checks expect (``CHECK_ID`` in
+   ``flow/metal.mk``). ``make signoff-metal`` signs the level off beside
+   ``make checks-metal``, after ``make signoff-900`` has signed off the bank.
+#. ``make handoff HANDOFF_DESIGNS=metal`` writes the changed top's views to
+   ``build/handoff/metal/dlc_top``.
+
+The next change starts from the level that the last one left. Spares that an
+earlier change took are no longer free, and the stage finds the others.
+
+Revision 0x03
+-------------
+
+The gate patch has 12 gates and 2 flops (Plan, section The metal-only change,
+revision 0x03). The stage took them from six islands: 17 and 16 by the
+tagger's lane selects, 10 and 9 between the tagger and the register block,
+14 by the flags, and 12 by the register port's read data. It changed 41 nets:
+12 new nets, the ties of 11 islands, and 18 nets of the base. These are the
+14 nets the patch reads (two of them in the reset tree), with the revision
+bits' two nets and the two spare flops' ``QN`` nets, which keep their scan
+chain. The router left no violation, and no other net's wires moved.
+
+=======================================  ===================  ===================
+Figure (run R21)                         ``dlc_top_900``      ``dlc_top_900_metal``
+=======================================  ===================  ===================
+Cells added, removed, resized, moved     --                   0, 0, 0, 0
+Nets rerouted (sign-off's frozen check)  --                   41
+Masks changed                            --                   M2, M3, M4, V1, V2,
+                                                              V3
+Setup at SS, sign-off                    +40.8 ps             +39.2 ps
+Hold at FF, sign-off                     +11.3 ps             +11.3 ps
+Flat setup at SS, functional             +32.4 ps             +33.4 ps
+Setup at SS, flow timing                 +37.5 ps             +37.5 ps
+Hold at FF, flow timing                  +11.3 ps             +11.3 ps
+Time of the stage                        --                   about 1 minute
+=======================================  ===================  ===================

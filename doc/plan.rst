@@ -1084,6 +1084,8 @@ layout the north-west bank's latest scan input arrives 0.7 ps inside its
 budget; the flat timing of that crossing meets setup by 75.9 ps. One bank
 constraint set holds in all four contexts, and no useful skew is taken at
 the bank pins.
+Release 1.2 derives the budgets again for its new layout (section Bank
+port budgets of the new layout).
 
 What the implementation changed, and why
 -----------------------------------------
@@ -1119,3 +1121,248 @@ check-800-defs``).
 
 Clock tree balance points were left as built, and the bank grid kept its
 800 MHz straps: its static drop is within the bank's 1.0% share (run R18).
+
+
+Spare cells and a metal-only ECO (release 1.2)
+==============================================
+
+Release 1.2 lays out the base layers of the 900 MHz grade again, now with
+spare cells over both of its levels, so that the next functional change to
+the grade can be made in metal alone. The 800 MHz grade keeps only the hash
+regions' spares, and its final DEFs stay those of release 1.0.1.
+
+Spare islands
+-------------
+
+A metal-only change can use only the cells that already stand in the base
+layers. The spares therefore come in islands, each a small library of its
+own: gates for a few terms of new logic, two flops for a new register stage,
+and tie cells, so that the inputs of every spare are tied within the island
+and a spare taken into use frees no long wire. Every island holds the same
+cells, all RVT:
+
+=========  ========================================  =====
+Kind       Cell                                      Count
+=========  ========================================  =====
+``flop``   the level's most common scan flop after   2
+           the scan swap (``SDFHx1_ASAP7_75t_R``)
+``nand2``  ``NAND2x1_ASAP7_75t_R``                   2
+``nor2``   ``NOR2x1_ASAP7_75t_R``                    2
+``inv``    ``INVx1_ASAP7_75t_R``                     2
+``aoi22``  ``AOI22x1_ASAP7_75t_R``                   1
+``oai22``  ``OAI22x1_ASAP7_75t_R``                   1
+``ao22``   ``AO22x1_ASAP7_75t_R``                    1
+``xor2``   ``XOR2x1_ASAP7_75t_R``                    1
+``buf``    ``BUFx2_ASAP7_75t_R``                     1
+``tiehi``  ``TIEHIx1_ASAP7_75t_R``                   1
+``tielo``  ``TIELOx1_ASAP7_75t_R``                   1
+=========  ========================================  =====
+
+That makes 15 cells and 1.93 um2 an island. The kit has no MUX2, so the AO22
+takes its place, with the select's complement from an INV. The cells of
+island *N* are named ``spare_island_N_<kind>_<k>``, with *k* from 0, and its
+tie nets ``spare_island_N_high`` and ``spare_island_N_low``. The metal-only
+stage finds the spares by these names and their cells, so they must not
+change.
+
+Inputs named B (``B``, ``B1``, ``B2``) are tied to the island's TIEHI and all
+other inputs (``A``, ``A1``, ``A2`` and the flops' ``D``) to its TIELO, which
+then drive 11 and 16 pins. Every spare output rests at a known value, which
+keeps the four-state reset check clean: NAND2, INV, OAI22, AO22 and XOR2 high,
+NOR2, AOI22 and BUF low.
+
+The spare flops are sinks of the clock tree like any other register. Their
+``CLK`` is on ``clk`` before the tree is built, so insertion and skew include
+them, and their ``SE`` is on ``scan_en``. The flow stitches them into the
+chains by location with the other flops, so that a flop taken into use stays
+scanned. Their ``D`` is tied low and they have no reset, since a reset is
+logic on ``D``, as in the RTL's synchronous resets.
+
+Every cell should have spares within about 25 um, so that a change needs no
+long wire to them. The register block (``u_regs``), the round tagger
+(``u_round_tag``) and the list port (``u_list_out``) get more islands, since
+they hold most of what software sees, and a change that software asks for is
+likely to touch them. ``flow/lib/spare_islands.tcl`` places the islands after
+global placement, when the logic has its places, and before the chains are
+stitched. It reads the standard-cell area from the database: the rows, less
+the macros with their 1.08 um halo, the placement blockages (the buffer
+channels) and the fences (the hash regions, the input registers, the list and
+register ports). No island stands on these. The script then takes these
+steps:
+
+#. It wants 1% of the level's logic cells in islands of 15.
+#. It sets aside the focus islands, four at the register block and two each
+   at the round tagger and the list port.
+#. It lays a square grid over the core at the widest pitch, at most 35.4 um,
+   whose tiles that are at least 40% logic number the remaining islands, and
+   puts an island at the centroid of each such tile's logic.
+#. It puts each focus island at the centroid of a sub-tile of half the pitch
+   that holds many placed cells of its instance, at least a quarter pitch
+   from the islands already there.
+#. It adds islands where logic still lies farther than 25 um from one.
+
+Logic is counted in bins of 5 um that hold a cell other than a buffer:
+repeaters on long wires, such as those in the die's margins, are no place
+for a change. Each island is laid out in three rows and legalized with the
+rest by detailed placement. Its cells and tie nets are dont_touch, so repair
+never resizes, removes or buffers them. The tree builder and the scan-enable
+buffering still reconnect the spare flops' ``CLK`` and ``SE``.
+
+The floorplan check holds each placed level to the islands: the mix, names,
+ties and placement status of every island, the spare flops on ``clk``, 0.8% to
+1.6% of the logic cells in islands, no island cell on a keep-out, at most
+25 um from every row point of a bin that holds logic to the nearest island,
+and, at the top, the focus instances' cells nearer an island on the mean than
+the level's logic cells are (``make check-floorplan-900``, CI on the bank).
+``make check-floorplan-bad-900`` takes the XOR2 out of one island of the bank,
+and the check fails on it.
+
+The table gives the figures of run R21, the development build of release 1.2.
+
+==========================================  ==================  ==================
+Figure                                      ``dlc_bank_900``    ``dlc_top_900``
+==========================================  ==================  ==================
+Logic cells after global placement          25,563              38,524
+Islands wanted, 1% in islands of 15         17                  26
+Grid pitch                                  22.4 um             31.4 um
+Islands on the grid, at focus, for reach    18, 0, 2            18, 8, 8
+Islands, spare cells                        20, 300             34, 510
+Spare cells among the placed logic cells    1.16%               1.31%
+Spare flops; flops a chain                  40; 520 or 521      68; 1,047 or 1,048
+                                                                (``clk`` chains)
+Farthest row point with logic to an island  19.1 um             23.5 um
+Mean distance of cells to an island         --                  9.5 um; ``u_regs``
+                                                                7.1, ``u_round_tag``
+                                                                5.2, ``u_list_out``
+                                                                6.3 um
+Bank utilization, placed and routed         51.1%, 53.4%        --
+==========================================  ==================  ==================
+
+The bank's routed utilization, spares included, is within the 52% target's
+two points. Every placed cell other than a buffer lies within 18.3 um (bank)
+and 21.8 um (top) of an island, except a few in the buffer channels in front
+of the SRAMs, where no island may go: the bank's SRAM read registers there
+lie up to 37.6 um from one, and the top's cells up to 30.3 um. The farthest
+buffer is a repeater in the top's east margin, 64.4 um from an island.
+
+Nets kept for the change
+------------------------
+
+A gate patch in metal must connect to nets that the base netlist has under
+known names. Synthesis merges most of the logic that a change reads into
+larger cells, so the grade's top is synthesized from a copy of its sources in
+which ``eco/grade_hooks.patch`` keeps these signals as nets, with no change of
+function:
+
+* the round tagger's per-lane enable select ``lane_enabled`` and page term
+  ``lane_page``
+* the ``FLAGS`` address decode ``flags_select`` and its write strobe
+  ``flags_write``
+* the register block's read value ``read_value``, before its holding register
+
+Register outputs keep their names anyway, such as ``access_wdata`` and the
+core reset synchronizer. The kept nets cost 78 cells in synthesis.
+
+A branch that the change adds on M2 to M4 joins a net's wires without moving
+them only where those wires lie on M2 to M4 too. Otherwise the router takes
+the net up again on the patch's layers, and the masks above change. The
+grade top's routing steps therefore keep these nets, the ``access_wdata``
+registers' outputs and every net of the core reset's buffer tree, 149 nets in
+all, on M2 to M4 (``eco_hook_nets`` in ``flow/dlc_top_900/route.tcl``,
+``flow/lib/eco_hooks.tcl``).
+
+The metal-only change, revision 0x03
+------------------------------------
+
+Revision 0x03 adds ``FLAGS`` bit 6, set when a page record of a disabled
+source is accepted (Interface, section Registers). The RTL change is a patch
+over the grade's sources (``eco/flag_eco.patch``): the tagger registers the
+disabled-source term at E1, as it does ``e1_late``, and the flag takes it at
+the next edge. Two separate syntheses differ by hundreds of cells, so the
+gate patch is written by hand on the base netlist's nets
+(``eco/flag_gates.tcl``), with island cells only. Every flop of the kit
+drives its complement, so the patch works with the complements of the
+registers it reads and makes.
+
+=================  =====  ==========================================================
+Gate               Cell   Function
+=================  =====  ==========================================================
+``enabled_n_0-3``  INV    complement of each lane's enable select
+``none_01``        AOI22  no disabled-source page on lanes 0 and 1
+``none_23``        AOI22  no disabled-source page on lanes 2 and 3
+``disabled_next``  AOI22  not reset, and a disabled-source page on any lane
+``disabled``       flop   the E1 stage of the term
+``wdata_6``        INV    ``access_wdata[6]`` from its register's complement output
+``flag_clear``     AO22   the flag is clear, or a write of 1 to ``FLAGS`` bit 6
+``flag_next``      AOI22  not reset, and the E1 term or the flag kept
+``flag``           flop   ``FLAGS`` bit 6
+``flag_value``     INV    the flag from its flop's complement output
+``read_6_value``   AO22   the read value's bit 6, or the flag where ``FLAGS`` is read
+=================  =====  ==========================================================
+
+That is 12 gates and 2 flops, in the budget of about two flops and fourteen
+gates. The readers of ``read_value[6]`` move to the new term, and the readers
+of the revision's bit 0 move from its TIELO net to the TIEHI net of bit 1,
+which makes the revision 0x03.
+
+The stage (``flow/lib/metal_eco.tcl``, ``make metal``) reads the routed
+``dlc_top_900`` and changes only connections and wires:
+
+#. It finds each net of the patch by name or by the pin that drives it.
+   The reset may be taken from any net of its buffer tree.
+#. It takes for each gate the free spare of its kind that adds the least
+   wire to its connections, and chooses each again twice once all are placed.
+#. It moves the spares' pins from their island ties to the patch's nets and
+   moves the readers.
+#. It routes only the changed nets, kept to M2 to M4. Every other signal net
+   keeps its wires, since the router moves sound wires to make way unless
+   their nets come first.
+#. It fails on any router violation, and reports each spare it took, each net
+   it changed, and the masks that the wires changed on
+   (``metal_eco.rpt``, ``metal_masks.rpt``).
+
+Every base layer stays, and so do M5 to M9 and the vias from V4 up. The
+change draws wires on M2 to M4 and vias on V1 to V3, and no wire on M1. M1
+is still left out of the kept layers, for one reason: a branch that lands on
+a cell pin needs a V1 via, and a tie net that loses a pin loses one, and the
+via's enclosure on M1, which lies on the pin's own M1 shape, counts as an M1
+shape in the sign-off's frozen check. Its first run with M1 kept failed on 36
+changes on M1, and the stage's mask report of the same layout shows no
+difference on M1 but V1 vias (64 added, 55 removed). The sign-off's frozen check of
+``dlc_top_900_metal`` holds the cells, places, fill, clock tree, pins and
+outline, and the wires and vias of M5 to M9 and V4 to V9, against the routed
+``dlc_top_900``. Equivalence is against the resynthesized patched RTL.
+
+Because the base layers cannot change once the base is signed off, ``make
+metal-reach`` runs the stage's first two steps on the routed base before its
+sign-off. It fails where a net of the patch is missing, where such a net has
+wire above M4, or where a gate's spare adds more than 40 um of wire over the
+least that any pin of its nets would. ``make metal-reach-bad`` gives it a
+patch that reads a net the base does not have, and it fails.
+
+A path through spares that misses setup is mended by nearer spares or a
+second spare buffer, never by a base-layer change.
+
+Bank port budgets of the new layout
+-----------------------------------
+
+The new netlist, the islands and the routing of the kept nets moved the top's
+placement. On the new layout two contexts needed more than release 1.1's
+budgets: ``u_bank_sw`` an input budget of 475.7 ps (``rec_valid[2]``, whose
+crossbar register now stands about 70 um north of the bank's pins) and
+``u_bank_se`` an output budget of 514.8 ps (``spill_valid``). The north-west
+scan input came within 1.4 ps of its budget. The budgets are derived again by
+the same rule, the latest context rounded up to 25 ps with at least 20 ps to
+spare. The hold budgets stay.
+
+=========================  =================  =========  ===============  ============
+Figure, ps                 Needed, first      Budget     Final layout     To spare,
+                           layout of 1.2                 (run R21)        final
+=========================  =================  =========  ===============  ============
+Functional input, SS       475.7              500        461.3            38.7
+Functional output, SS      514.8              550        423.3            126.7
+Scan input, SS             798.6              825        785.4            39.6
+=========================  =================  =========  ===============  ============
+
+The bank then has 1,111 - 40 - 500 = 571 ps for a registered input path,
+521 ps for an output path and 246 ps for a scan input in functional mode.

@@ -75,7 +75,8 @@ reader as changed. Because the readers are found in the database, a new
 synthesis of the top, which renames its gates, needs no change to the table.
 ``eco_cells.rpt`` lists every changed cell and each reader with its pin. ``make
 eco-bank`` and ``make eco-top`` build both levels, ``make signoff`` signs them
-off after the frozen ones, and ``make release`` gives their release runs.
+off after the frozen ones, and ``make release`` gives their release runs
+without the plain ones.
 
 Changing the patch
 ------------------

@@ -249,6 +249,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      -
      -
      - ``r20_800_bank_budgets.rst``
+   * - R21
+     - dlc_bank_900, dlc_top_900, dlc_top_900_metal
+     - release 1.2's development build: the grade with spare islands, signed off with ``--record``, and the metal-only ECO to revision 0x03
+     - bank +13.1, top +40.8, flat +32.4; metal top +39.2, flat +33.4
+     - 0
+     - bank +17.4, top +11.3, flat +11.3; metal top +11.3, flat +11.3
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r21_spares_metal_eco.rst``
 
 Pictures
 --------

@@ -19,18 +19,18 @@ dlc_bank_900,bench_cycles,7661
 dlc_bank_900,bench_records_per_kcycle,4000
 dlc_bank_900,bench_window_end_ns,4996
 dlc_bank_900,bench_window_start_ns,765
-dlc_bank_900,cell_area_um2,4100.44
+dlc_bank_900,cell_area_um2,4099.31
 dlc_bank_900,core_area_um2,9919.01
 dlc_bank_900,die_area_um2,10354.2
 dlc_bank_900,excepted_endpoints,0
 dlc_bank_900,exceptions,4
-dlc_bank_900,hold_slack_ns,0.016457
+dlc_bank_900,hold_slack_ns,0.017379
 dlc_bank_900,period_ns,1.111
-dlc_bank_900,power_mw,41.5699
-dlc_bank_900,setup_slack_ns,0.041291
-dlc_bank_900,synth_cells,23926
-dlc_bank_900,timed_endpoints,17828
-dlc_bank_900,wire_length_um,229303
+dlc_bank_900,power_mw,41.5906
+dlc_bank_900,setup_slack_ns,0.013134
+dlc_bank_900,synth_cells,23233
+dlc_bank_900,timed_endpoints,17904
+dlc_bank_900,wire_length_um,227922
 dlc_bank_eco,bench_cycles,7344
 dlc_bank_eco,bench_records_per_kcycle,4000
 dlc_bank_eco,bench_window_end_ns,5489
@@ -68,19 +68,36 @@ dlc_top_900,bench_cycles,7661
 dlc_top_900,bench_records_per_kcycle,4000
 dlc_top_900,bench_window_end_ns,4996
 dlc_top_900,bench_window_start_ns,765
-dlc_top_900,cell_area_um2,6927.85
+dlc_top_900,cell_area_um2,7153.56
 dlc_top_900,core_area_um2,65327.6
 dlc_top_900,die_area_um2,66450.9
 dlc_top_900,excepted_endpoints,252
 dlc_top_900,exceptions,12
-dlc_top_900,hold_slack_ns,0.01314
+dlc_top_900,hold_slack_ns,0.011332
 dlc_top_900,max_delays_ns,1.111
 dlc_top_900,period_ns,1.111
-dlc_top_900,power_mw,214.883
-dlc_top_900,setup_slack_ns,0.03034
-dlc_top_900,synth_cells,35794
-dlc_top_900,timed_endpoints,31784
-dlc_top_900,wire_length_um,352429
+dlc_top_900,power_mw,215.515
+dlc_top_900,setup_slack_ns,0.040759
+dlc_top_900,synth_cells,35872
+dlc_top_900,timed_endpoints,31916
+dlc_top_900,wire_length_um,359240
+dlc_top_900_metal,bench_cycles,7661
+dlc_top_900_metal,bench_records_per_kcycle,4000
+dlc_top_900_metal,bench_window_end_ns,4996
+dlc_top_900_metal,bench_window_start_ns,765
+dlc_top_900_metal,cell_area_um2,7153.56
+dlc_top_900_metal,core_area_um2,65327.6
+dlc_top_900_metal,die_area_um2,66450.9
+dlc_top_900_metal,excepted_endpoints,252
+dlc_top_900_metal,exceptions,12
+dlc_top_900_metal,hold_slack_ns,0.011333
+dlc_top_900_metal,max_delays_ns,1.111
+dlc_top_900_metal,period_ns,1.111
+dlc_top_900_metal,power_mw,215.516
+dlc_top_900_metal,setup_slack_ns,0.039241
+dlc_top_900_metal,synth_cells,35429
+dlc_top_900_metal,timed_endpoints,31920
+dlc_top_900_metal,wire_length_um,359943
 dlc_top_eco,bench_cycles,7344
 dlc_top_eco,bench_records_per_kcycle,4000
 dlc_top_eco,bench_window_end_ns,5489
