@@ -18,6 +18,11 @@ FLOW_SHARED_dlc_bank_900 = flow/dlc_bank/setup.tcl flow/dlc_bank/floorplan.tcl f
   flow/dlc_bank/route.tcl flow/lib/pins_from_def.tcl flow/lib/repair_under.tcl build/dlc_bank/2_floorplan.def
 FLOW_SHARED_dlc_top_900 = flow/dlc_top/setup.tcl flow/dlc_top/floorplan.tcl flow/dlc_top/clock.tcl \
   flow/dlc_top/route.tcl flow/dlc_top/fix.tcl flow/lib/pins_from_def.tcl flow/lib/repair_under.tcl build/dlc_top/2_floorplan.def
+# The floorplan stage writes each level's DEF beside its database; name that
+# here, so that a parallel build of a clean checkout waits for it.
+build/dlc_bank/2_floorplan.def build/dlc_top/2_floorplan.def: build/%/2_floorplan.def: build/%/2_floorplan.odb
+	@test -s $@ || { echo "layout: no $@"; exit 1; }
+
 GRADE_BANK_VIEWS = build/dlc_bank_900/dlc_bank.lef build/dlc_bank_900/dlc_bank_slow.lib \
   build/dlc_bank_900/dlc_bank_fast.lib build/dlc_bank_900/dlc_bank_typical.lib
 FLOW_VIEWS_dlc_bank_900 =
