@@ -169,7 +169,7 @@ signoff-900: grade check-800-defs
 	$(call signoff_level,dlc_bank_900) || status=1; \
 	$(call signoff_level,dlc_top_900) || status=1; \
 	wait $$checks || status=1; \
-	grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)' $(SIGNOFF_LOGS)/checks_900.log; \
+	grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)|^scan: dlc_(bank|top) (PASS|FAIL)' $(SIGNOFF_LOGS)/checks_900.log; \
 	for level in dlc_bank_900 dlc_top_900; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
@@ -185,10 +185,11 @@ signoff-900: grade check-800-defs
 # so a change that moves them is recorded first in a plain run with
 # SIGNOFF_ARGS=--record. RELEASE_LEVELS picks some levels.
 RELEASE_OUT = build/release
-RELEASE_BANKS = dlc_bank_eco dlc_bank_900
-RELEASE_TOPS = dlc_top_eco dlc_top_900 dlc_top_900_metal
+RELEASE_BANKS = dlc_bank dlc_bank_eco dlc_bank_900
+RELEASE_TOPS = dlc_top dlc_top_eco dlc_top_900 dlc_top_900_metal
 RELEASE_LEVELS ?= $(RELEASE_BANKS) $(RELEASE_TOPS)
 RELEASE_CHECKS ?= checks checks-eco checks-900 checks-metal
+release_bank_dlc_top = dlc_bank
 release_bank_dlc_top_eco = dlc_bank_eco
 release_bank_dlc_top_900 = dlc_bank_900
 release_bank_dlc_top_900_metal = dlc_bank_900
@@ -224,7 +225,7 @@ release: release-pending final-bank abstract-bank final-top eco-bank eco-synth-t
 	wait $$checks || status=1; \
 	$(call release_time,done); \
 	for target in $(RELEASE_CHECKS); do \
-	  grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)' $(RELEASE_OUT)/$$target.log | sed "s/^/$$target: /"; \
+	  grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)|^scan: dlc_(bank|top) (PASS|FAIL)' $(RELEASE_OUT)/$$target.log | sed "s/^/$$target: /"; \
 	done; \
 	for level in $(RELEASE_LEVELS); do \
 	  [ -f $(RELEASE_OUT)/$$level.log ] && tail -n 1 $(RELEASE_OUT)/$$level.log; \

@@ -118,7 +118,7 @@ signoff-metal: metal metal-synth
 	$(MAKE) -k checks-metal > $(SIGNOFF_LOGS)/checks_metal.log 2>&1 & checks=$$!; \
 	$(call signoff_level,$(METAL)) || status=1; \
 	wait $$checks || status=1; \
-	grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)' $(SIGNOFF_LOGS)/checks_metal.log; \
+	grep -E '^(scan|reset|flat|clock|targets|contexts): (PASS|FAIL)|^scan: dlc_(bank|top) (PASS|FAIL)' $(SIGNOFF_LOGS)/checks_metal.log; \
 	tail -n 1 $(SIGNOFF_LOGS)/$(METAL).log; \
 	exit $$status
 
