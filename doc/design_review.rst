@@ -317,7 +317,7 @@ and ``runs/`` records the layout runs.
        within reach.
      - ``make metal-reach`` and ``make metal-reach-bad`` (a missing net
        fails it), and the equivalence check of ``dlc_top_900_metal``, in
-       run R21
+       run R21; the reach check and the equivalence check again in run R22
    * - H2
      - The island mix named MUX2, which the kit's libraries do not have, so
        creating islands by master name fails.
@@ -332,8 +332,8 @@ and ``runs/`` records the layout runs.
      - The stage is in the RTL patch: the tagger registers the
        disabled-source term at E1, as it does ``e1_late``, and the gate
        patch takes a spare flop for it.
-     - the equivalence check of ``dlc_top_900_metal`` in run R21, and
-       ``test=flag6``
+     - the equivalence check of ``dlc_top_900_metal`` in runs R21 and R22,
+       and ``test=flag6``
    * - H4
      - Software that reads revision 0x03 finds no row in the rotation table
        and cannot predict the order of run words.

@@ -475,7 +475,9 @@ levels stay, and only wires and vias change. The first such change is
 Registers). The changed top is its own level, ``dlc_top_900_metal``, with
 ``dlc_bank_900`` unchanged in all four places. The 800 MHz grade has no
 spares beyond the hash regions' own. Every figure in this section comes from
-run R21, the development build of release 1.2.
+run R21, the development build of release 1.2; run R22, its release run on a
+clean checkout, built the same final DEFs and gave the same sign-off
+figures.
 
 Spare inventory
 ---------------

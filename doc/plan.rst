@@ -1217,7 +1217,8 @@ the level's logic cells are (``make check-floorplan-900``, CI on the bank).
 ``make check-floorplan-bad-900`` takes the XOR2 out of one island of the bank,
 and the check fails on it.
 
-The table gives the figures of run R21, the development build of release 1.2.
+The table gives the figures of run R21, the development build of release 1.2;
+run R22, the release run, built the same layouts and gave the same figures.
 
 ==========================================  ==================  ==================
 Figure                                      ``dlc_bank_900``    ``dlc_top_900``

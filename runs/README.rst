@@ -259,6 +259,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 10,354 bank outline, 66,451 top die
      - ``r21_spares_metal_eco.rst``
+   * - R22
+     - all seven levels, both grades and the metal level
+     - release 1.2 signed off, one clean checkout of commit 26ab721, every level with ``--release``
+     - 800 MHz as R16; grade bank +13.1, top +40.8, flat +32.4; metal top +39.2, flat +33.4
+     - 0
+     - 800 MHz as R16; grade bank +17.4, top +11.3, flat +11.3; metal top +11.3, flat +11.3
+     - 0
+     - 0
+     - as R16 and R21 (same final DEFs)
+     - ``r22_release_1_2.rst``
 
 Pictures
 --------
