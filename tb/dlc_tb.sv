@@ -3111,6 +3111,223 @@ module dlc_tb;
     end
     close_round(40000);
     check_counters("end of walk");
+
+    // Go on with the walk order steps after a reset. The sign-off takes at most
+    // twelve runs, so this run stands in for walk_order too.
+    watchdog_ns = $realtime + 100000.0;
+    restart_quiet();
+    walk_order_steps();
+  endtask
+
+  // Distances in bitmap words from the region word just sent to the word that the newer
+  // round's spill then joins, one for each step
+  localparam int WALK_ORDER_STEPS = 4;
+  localparam int WALK_ORDER_DISTANCE [WALK_ORDER_STEPS] = '{28, 28, 29, 29};
+
+  // state of the walk order steps
+  logic walk_order_watch = 1'b0;
+  int walk_order_distance = 0;
+  logic [15:0] walk_order_newer = 16'h0;
+  logic [14:0] walk_order_fixed_region = 15'h0;
+  logic [39:0] walk_order_pages [0:1023];
+  logic [39:0] walk_order_fills [$];
+  bit walk_order_groups [bit [35:0]];
+  int walk_order_words = 0;
+
+  // find a page of a region outside the groups that fill the sets
+  function automatic logic [39:0] page_outside_fill(input logic [14:0] region);
+    logic [39:0] frame;
+    frame = {16'h0, region, 9'(random_below(512))};
+    while (walk_order_groups.exists(frame[39:4])) begin
+      frame = {16'h0, region, 9'(random_below(512))};
+    end
+    return frame;
+  endfunction
+
+  // Answer each region word of the draining round in the next cycle: on lane 0 a newer-round
+  // page in the region of the older round's page walk_order_distance bitmap words further on,
+  // and on lanes 1 to 3 newer-round pages of one fixed region. Every set is full, so each of
+  // them spills.
+  always @(posedge clk) begin
+    logic [63:0] records [0:3];
+    logic [39:0] frame;
+    logic [3:0] valid;
+    int word;
+    if (walk_order_watch && list_valid === 1'b1 && list_ready === 1'b1 && list_data[63:62] == WORD_REGION) begin
+      word = int'(list_data[14:5]);
+      walk_order_words = walk_order_words + 1;
+      valid = 4'b1110;
+      records[0] = 64'h0;
+      if (word + walk_order_distance < 1024) begin
+        frame = page_outside_fill(walk_order_pages[word + walk_order_distance][23:9]);
+        records[0] = take_page(1, frame);
+        forbidden_run_page[{walk_order_newer, frame}] = 1'b1;
+        required_region[{walk_order_newer, frame[23:9]}] = 1'b1;
+        valid[0] = 1'b1;
+      end
+      for (int lane = 1; lane < 4; lane++) begin
+        frame = page_outside_fill(walk_order_fixed_region);
+        records[lane] = take_page(1 + lane, frame);
+        forbidden_run_page[{walk_order_newer, frame}] = 1'b1;
+      end
+      required_region[{walk_order_newer, walk_order_fixed_region}] = 1'b1;
+      push_bundle(valid, records[0], records[1], records[2], records[3], 0);
+    end
+  end
+
+  // pick one 64 KB group below 64 GB for every set index, spread over the regions
+  function automatic void pick_fill_groups();
+    logic [35:0] base;
+    logic [7:0] set;
+    bit set_found [bit [7:0]];
+    logic [35:0] fill_base [0:255];
+    walk_order_groups.delete();
+    walk_order_fills.delete();
+    base = 36'(random_below(1 << 20));
+    while (set_found.size() < 256) begin
+      set = group_set(base);
+      if (!set_found.exists(set)) begin
+        set_found[set] = 1'b1;
+        fill_base[set] = base;
+        walk_order_groups[base] = 1'b1;
+      end
+      base = {16'h0, base[19:0] + 20'd40503};
+    end
+    for (int index = 0; index < 256; index++) begin
+      for (int page = 0; page < 16; page++) begin
+        walk_order_fills.push_back({fill_base[index], 4'(page)});
+      end
+    end
+  endfunction
+
+  // Fill every set of every bank with four pages of the newer round, then spill one new page
+  // of the older round into every word of the bitmap. While the older round's region walk
+  // runs, each of its region words brings a newer-round spill into a word that the walk has
+  // not read yet, so walk words and spills meet in the pending writes of every SRAM. The
+  // older round must send exactly one region word for each region that it spilled.
+  task automatic check_walk_order(input int distance);
+    logic [39:0] older_pages [$];
+    logic [39:0] frame;
+    logic [14:0] region;
+    logic [15:0] older;
+    logic [15:0] newer;
+    logic [15:0] older_cut;
+    logic [63:0] records [0:3];
+    logic [3:0] valid;
+    longint ends_before;
+    int lane;
+    int result;
+    wait_no_older(20000);
+    older = model_newest[0];
+    newer = older + 16'd1;
+    walk_order_newer = newer;
+    walk_order_distance = distance;
+
+    // pick one new page of the older round in every bitmap word
+    for (int word = 0; word < 1024; word++) begin
+      region = {10'(word), 5'(random_below(32))};
+      frame = page_outside_fill(region);
+      while (page_state.exists({older, frame})) begin
+        frame = page_outside_fill(region);
+      end
+      walk_order_pages[word] = frame;
+      older_pages.push_back(frame);
+    end
+    walk_order_fixed_region = 15'(random_below(32768));
+    note($sformatf("round %0d walked while round %0d spills %0d bitmap words ahead, fixed region %h", older, newer,
+                   distance, walk_order_fixed_region));
+
+    // hold the older round on source 0 and pass every other source
+    write_cuts_ahead(0);
+    older_cut = next_sequence[0] + 16'd3000;
+    write_cut(0, older_cut);
+    ends_before = end_words_seen;
+    arm_round(newer, ARM_ARMED, result);
+    lane = 0;
+    valid = 4'b0000;
+    for (int source = 1; source < 16; source++) begin
+      records[lane] = take_marker(source);
+      valid[lane] = 1'b1;
+      lane = lane + 1;
+      if (lane == 4 || source == 15) begin
+        for (int index = lane; index < 4; index++) begin
+          records[index] = 64'h0;
+        end
+        push_bundle(valid, records[0], records[1], records[2], records[3], 0);
+        lane = 0;
+        valid = 4'b0000;
+      end
+    end
+
+    // fill every set with the newer round, then spill the older round's pages
+    push_pages(walk_order_fills, 1);
+    foreach (walk_order_fills[index]) begin
+      required_run_page[{newer, walk_order_fills[index]}] = 1'b1;
+    end
+    wait_traffic_idle(20, 8000);
+    push_pages(older_pages, 0);
+    foreach (older_pages[index]) begin
+      forbidden_run_page[{older, older_pages[index]}] = 1'b1;
+      required_region[{older, older_pages[index][23:9]}] = 1'b1;
+    end
+    wait_traffic_idle(20, 8000);
+    if (end_words_seen != ends_before) begin
+      fail($sformatf("round %0d ended before source 0 passed", older));
+    end
+
+    // pass source 0 and answer the walk's region words with spills
+    walk_order_words = 0;
+    walk_order_watch = 1'b1;
+    next_sequence[0] = older_cut;
+    push_bundle(4'b0001, take_marker(0), 64'h0, 64'h0, 64'h0, 0);
+    wait_round_end(older, ends_before, 40000);
+    walk_order_watch = 1'b0;
+    wait_traffic_idle(20, 8000);
+    if (walk_order_words < 1024) begin
+      fail($sformatf("round %0d sent %0d region words, fewer than its 1024 bitmap words with a spilled page", older,
+                     walk_order_words));
+    end
+  endtask
+
+  // reset both sides again with the test controls low and the inputs idle
+  task automatic restart_quiet();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    reg_req = 1'b0;
+    pulse_resets(1'b1, 1'b1, 80.0);
+    model_after_core_reset();
+    wait_ready(INIT_TIMEOUT);
+    note("reset done, ports ready");
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+    end
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID after reset");
+    reg_expect(ADDR_STATUS, 32'h00040000, 32'h000FFFFF, "STATUS after reset");
+  endtask
+
+  // Walk a round's regions while the newer round spills ahead of the walk, in both slots by
+  // turns. Before each step the rounds are closed until an empty round is open in the step's
+  // slot, so that every step starts from empty sets and an empty bitmap.
+  task automatic run_walk_order();
+    watchdog_ns = 100000.0;
+    start_run();
+    walk_order_steps();
+  endtask
+
+  task automatic walk_order_steps();
+    pick_fill_groups();
+    for (int step = 0; step < WALK_ORDER_STEPS; step++) begin
+      if (step > 0) begin
+        close_round(40000);
+      end
+      if (model_newest[0][0] != step[0]) begin
+        close_round(40000);
+      end
+      check_walk_order(WALK_ORDER_DISTANCE[step]);
+    end
+    close_round(40000);
+    check_counters("end of walk_order");
   endtask
 
   // run the drain case and a large drain under backpressure
@@ -3496,6 +3713,135 @@ module dlc_tb;
     wait_traffic_idle(40, 4000);
     close_round(40000);
     check_counters("end of reset_reg");
+
+    // Go on with the arm sweep, whose tries start with resets of their own. The
+    // sign-off takes at most twelve runs, so this run stands in for arm_reset too.
+    watchdog_ns = $realtime + 100000.0;
+    arm_reset_sweep();
+  endtask
+
+  // time the rising edges of both clocks
+  longint clk_rise_ps = 0;
+  longint clk_period_ps = 0;
+  longint reg_clk_rise_ps = 0;
+  longint reg_clk_period_ps = 0;
+
+  // Take the time through a real variable, because Verilator rounds $realtime to whole
+  // nanoseconds inside an expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
+  endfunction
+
+  always @(posedge clk) begin
+    clk_period_ps = now_ps() - clk_rise_ps;
+    clk_rise_ps = now_ps();
+  end
+
+  always @(posedge reg_clk) begin
+    reg_clk_period_ps = now_ps() - reg_clk_rise_ps;
+    reg_clk_rise_ps = now_ps();
+  end
+
+  // Sweep of the register reset's fall, in quarter clk periods from the first clk edge after
+  // the reg_clk edge that samples the arm request. Each fall lies an eighth of a period off
+  // the clk edges, so that no fall meets an edge.
+  localparam int ARM_RESET_TRIES = 24;
+  localparam int ARM_RESET_FIRST_QUARTER = -8;
+  localparam string ARM_RESET_OUTCOMES = "ARM 00050007 with round 0 open, or ARM 00010001 with round 1 open and round 0 closing";
+
+  // Write ARM with a register reset whose fall comes a chosen time after the edge that
+  // samples the request, and drop the request during the reset. The arm then either took
+  // effect with its own result or left ARM and the rounds as they were.
+  task automatic arm_with_reset(input int quarter, inout int refused, inout int armed);
+    logic [31:0] arm;
+    logic [31:0] status;
+    longint now;
+    longint sample_edge;
+    longint first_clk_edge;
+    longint offset;
+    longint fall;
+    int result;
+
+    // reset both domains, write every cut and leave a refused arm in ARM
+    reset_from_random_inputs(1'b1, 1'b1);
+    wait_reg_domain_out_of_reset();
+    wait_ready(INIT_TIMEOUT);
+    write_cuts_ahead(0);
+    arm_round(16'd7, ARM_WRONG_ROUND, result);
+    reg_expect(ADDR_ARM, 32'h00050007, 32'hFFFFFFFF, "ARM after the refused arm");
+    open_window();
+    apply_arm(1, 16'd1);
+
+    // raise the request just after a reg_clk edge of an idle port and place the reset's fall
+    repeat (8) @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = ADDR_ARM;
+    reg_wdata = 32'h00000001;
+    now = now_ps();
+    sample_edge = reg_clk_rise_ps + reg_clk_period_ps;
+    first_clk_edge = clk_rise_ps + ((sample_edge - clk_rise_ps) / clk_period_ps + 1) * clk_period_ps;
+    offset = (2 * longint'(quarter) + 1) * clk_period_ps / 8;
+    fall = first_clk_edge + offset;
+    #(real'(fall - now) / 1000.0);
+    reg_rst_n = 1'b0;
+    #40.0;
+    reg_req = 1'b0;
+    #40.0;
+    reg_rst_n = 1'b1;
+    wait_reg_domain_out_of_reset();
+
+    // accept either the refused state or the performed arm
+    reg_read32(ADDR_ARM, arm);
+    reg_read32(ADDR_STATUS, status);
+    if (arm == 32'h00050007 && (status & 32'h000FFFFF) == 32'h000C0000) begin
+      refused = refused + 1;
+      close_window(1'b0);
+      note($sformatf("reset fall %0d ps from the first clk edge, %0d ps after the sampling edge: arm not performed",
+                     offset, fall - sample_edge));
+    end else if (arm == 32'h00010001 && (status & 32'h000FFFFF) == 32'h000D0001) begin
+      armed = armed + 1;
+      close_window(1'b1);
+      note($sformatf("reset fall %0d ps from the first clk edge, %0d ps after the sampling edge: arm performed", offset,
+                     fall - sample_edge));
+    end else begin
+      fail($sformatf("register reset %0d ps after the edge sampling an arm of round 1: ARM %h, STATUS %h, expected %s",
+                     fall - sample_edge, arm, status, ARM_RESET_OUTCOMES));
+      close_window(status[15:0] == 16'd1);
+    end
+  endtask
+
+  // sweep a register reset over the execution of an arm
+  task automatic run_arm_reset();
+    watchdog_ns = 100000.0;
+    start_run();
+    arm_reset_sweep();
+  endtask
+
+  task automatic arm_reset_sweep();
+    int refused;
+    int armed;
+    refused = 0;
+    armed = 0;
+    for (int index = 0; index < ARM_RESET_TRIES; index++) begin
+      arm_with_reset(ARM_RESET_FIRST_QUARTER + index, refused, armed);
+    end
+    note($sformatf("%0d arms with a register reset: %0d not performed, %0d performed", ARM_RESET_TRIES, refused, armed));
+    if (refused == 0 || armed == 0) begin
+      fail($sformatf("the sweep gave %0d arms not performed and %0d performed, so it missed the edge that performs the arm",
+                     refused, armed));
+    end
+
+    // finish the rounds of the last try
+    if (model_older_valid[0]) begin
+      pass_all_sources();
+      wait_no_older(20000);
+    end
+    close_round(20000);
+    check_counters("end of arm_reset");
   endtask
 
   // reset both domains together
@@ -3650,10 +3996,12 @@ module dlc_tb;
       "workload": run_workload();
       "basic": run_basic();
       "spill": run_spill();
+      "walk_order": run_walk_order();
       "rounds": run_rounds();
       "credits": run_credits();
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
+      "arm_reset": run_arm_reset();
       "reset_both": run_reset_both();
       "drain": run_drain();
       "walk": run_walk();
