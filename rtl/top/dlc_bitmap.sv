@@ -116,6 +116,7 @@ module dlc_bitmap
   logic [3:0][PENDING_DEPTH-1:0]       match_a;
   logic [3:0][PENDING_DEPTH-1:0]       match_b;
   logic [3:0][PENDING_DEPTH-1:0]       match_walk;
+  logic [3:0][PENDING_DEPTH-1:0]       walk_behind;
   logic [3:0]                          pending_full;
   logic [3:0]                          room_a;
   logic [3:0]                          room_b;
@@ -441,12 +442,20 @@ module dlc_bitmap
 
   // look up the pending writes of every SRAM
   // The head being written is frozen, so a later spill to its word opens a new entry.
+  // A walk word merges only into an entry with no walk word behind it, so that each
+  // SRAM writes its walk words, and queues their results, in walk order.
   always_comb begin
     for (int ram = 0; ram < 4; ram++) begin
+      walk_behind[ram][PENDING_DEPTH-1] = 1'b0;
+      for (int entry = PENDING_DEPTH - 2; entry >= 0; entry--) begin
+        walk_behind[ram][entry] = walk_behind[ram][entry + 1]
+                                | (pending_valid[ram][entry + 1] & pending_walk[ram][entry + 1]);
+      end
       for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
         match_a[ram][entry] = pending_valid[ram][entry] && pending_address[ram][entry] == address_a && !(entry == 0 && engine_write[ram]);
         match_b[ram][entry] = pending_valid[ram][entry] && pending_address[ram][entry] == address_b && !(entry == 0 && engine_write[ram]);
-        match_walk[ram][entry] = pending_valid[ram][entry] && pending_address[ram][entry] == walk_address && !(entry == 0 && engine_write[ram]);
+        match_walk[ram][entry] = pending_valid[ram][entry] && pending_address[ram][entry] == walk_address && !(entry == 0 && engine_write[ram])
+                               && !walk_behind[ram][entry];
       end
       pending_full[ram] = pending_valid[ram][PENDING_DEPTH-1];
       room_a[ram] = (|match_a[ram]) | ~pending_full[ram];

@@ -196,12 +196,13 @@ module dlc_regs (
   end
 
   // record the arm request and its result
+  // The round loads only where the handshake issues the request in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       arm_round <= '0;
       last_result <= '0;
     end else begin
-      if (state == ACCESS_EXECUTE && access_write && access_addr == ADDR_ARM && !arm_busy) begin
+      if (!handshake_rst && state == ACCESS_EXECUTE && access_write && access_addr == ADDR_ARM && !arm_busy) begin
         arm_round <= access_wdata;
       end
       if (arm_done) begin
