@@ -350,7 +350,19 @@ foreach pins $net_pins {
       break
     }
   }
+  # A buffer whose only pins left were those of the next buffer taken out, with
+  # a port as its driver, joined that buffer's net, which the next list finds.
   if {$found eq ""} {
+    set others {}
+    foreach name $pins {
+      if {!([regexp {^(.*)/[^/]+$} $name -> owner] && $owner in $removed)} {
+        lappend others $name
+      }
+    }
+    if {[llength $others] == 0} {
+      puts $report "joined a later buffer's net: [join $pins {, }]"
+      continue
+    }
     error "fix: no pin left of the net of [join $pins {, }]"
   }
   if {$found ni $changed_nets} {
