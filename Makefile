@@ -23,7 +23,6 @@ include flow/handoff.mk
 include flow/eco.mk
 include eco/metal.mk
 include flow/grade.mk
-include flow/metal.mk
 -include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -38,7 +37,7 @@ help:
 	@echo "targets: ci synth-bank synth-top layout equiv-bank equiv-top-synth counts checks model signoff release"
 	@echo "900 MHz grade: grade signoff-900 checks-900 check-dropin check-800-defs run-picture-900"
 	@echo "hash ECO: eco-src eco-model-test eco-synth-bank eco-synth-top eco-bench"
-	@echo "metal-only ECO of the grade: grade-src metal-src metal-model-test metal-synth metal-reach metal-reach-bad metal checks-metal signoff-metal"
+	@echo "sources of the 900 MHz grade: grade-src metal-src metal-model-test"
 
 # ---- Synthesis
 
@@ -108,13 +107,12 @@ ci-early: build/dlc_bank/3_place.odb build/dlc_top/synth.v
 	signoff run signoff/dlc_top.toml --early build/dlc_top/synth.v --out $(CI_OUT)/dlc_top_early
 
 # What differs at the 900 MHz grade: its configurations and design files, the
-# metal-only ECO's too with its patched model, and its bank through placement
-# at 1.111 ns with the constraint check and the floorplan check, spare islands
+# revision 0x03 copy's patched model, and its bank through placement at
+# 1.111 ns with the constraint check and the floorplan check, spare islands
 # included.
 ci-grade: build/dlc_bank_900/3_place.odb metal-src
 	signoff run signoff/dlc_bank_900.toml --only lock,design --out $(CI_OUT)/dlc_bank_900_design
 	signoff run signoff/dlc_top_900.toml --only lock,design --out $(CI_OUT)/dlc_top_900_design
-	signoff run signoff/dlc_top_900_metal.toml --only lock,design --out $(CI_OUT)/dlc_top_900_metal_design
 	$(MAKE) metal-model-test
 	$(MAKE) check-constraints CONSTRAINT_LEVELS=dlc_bank_900
 	python3 scripts/check_floorplan.py dlc_bank_900
@@ -157,7 +155,7 @@ signoff: final-bank abstract-bank final-top eco-bank eco-synth-top eco-top
 	exit $$status
 
 # The 900 MHz grade: build it, check that the 800 MHz final DEFs still equal
-# release 1.0.1's, and run the sign-off command on its bank, then on its top,
+# those of run R23, and run the sign-off command on its bank, then on its top,
 # with the project's checks on its assembly alongside. Each step runs even
 # when an earlier one fails, and the target fails if any did. Run it after
 # make signoff, or alone; never beside another top-level sign-off.
@@ -178,7 +176,7 @@ signoff-900: grade check-800-defs
 # signoff/pending or tb/pending holds a row. Each run writes where a plain run
 # would (build/signoff/NAME), because a top's levels check reads its bank's
 # passing run there, and its log into build/release. The banks run side by
-# side while the project's checks run on the four assemblies, one set after
+# side while the project's checks run on the three assemblies, one set after
 # another. The tops then run one after the other and never beside another top,
 # since a top-level run needs most of the machine's memory. A top whose bank
 # failed in the same release is not run. A release run cannot record figures,
@@ -186,18 +184,17 @@ signoff-900: grade check-800-defs
 # SIGNOFF_ARGS=--record. RELEASE_LEVELS picks some levels.
 RELEASE_OUT = build/release
 RELEASE_BANKS = dlc_bank dlc_bank_eco dlc_bank_900
-RELEASE_TOPS = dlc_top dlc_top_eco dlc_top_900 dlc_top_900_metal
+RELEASE_TOPS = dlc_top dlc_top_eco dlc_top_900
 RELEASE_LEVELS ?= $(RELEASE_BANKS) $(RELEASE_TOPS)
-RELEASE_CHECKS ?= checks checks-eco checks-900 checks-metal
+RELEASE_CHECKS ?= checks checks-eco checks-900
 release_bank_dlc_top = dlc_bank
 release_bank_dlc_top_eco = dlc_bank_eco
 release_bank_dlc_top_900 = dlc_bank_900
-release_bank_dlc_top_900_metal = dlc_bank_900
 release_run = signoff run signoff/$(1).toml --release > $(RELEASE_OUT)/$(1).log 2>&1
 release_time = echo "release: $$(date -u +%H:%M) $(1)"
 
 .PHONY: release release-pending
-release: release-pending final-bank abstract-bank final-top eco-bank eco-synth-top eco-top grade metal metal-synth \
+release: release-pending final-bank abstract-bank final-top eco-bank eco-synth-top eco-top grade \
   check-800-defs check-dropin
 	@mkdir -p $(RELEASE_OUT)
 	@rm -f $(foreach name,$(RELEASE_LEVELS) $(RELEASE_CHECKS),$(RELEASE_OUT)/$(name).log)

@@ -1,9 +1,10 @@
-# Sources of the 900 MHz grade and of its metal-only ECO
+# Sources of the 900 MHz grade
 
-# The grade's base takes the ECO'd sources with the nets that a metal-only
-# change reads kept under their names (grade_hooks.patch). The revision 0x03
-# change is a second pair of patches over that copy: the RTL and model in
-# flag_eco.patch, the bench in flag_bench.patch.
+# The grade takes the ECO'd sources with the nets that a metal-only change
+# reads kept under their names (grade_hooks.patch). Revision 0x03 is a second
+# pair of patches over that copy: the RTL and model in flag_eco.patch, the
+# bench in flag_bench.patch. The grade's bank is synthesized from the first
+# copy and its top from the second.
 GRADE_SRC = build/grade/src
 GRADE_HOOKS_PATCH = eco/grade_hooks.patch
 METAL_SRC = build/metal/src

@@ -1,7 +1,6 @@
 # Hand-off views
 
 # Each design, frozen, ECO'd and the 900 MHz grade, is handed off at both levels,
-# and the grade's metal-only ECO at its top, whose bank is the grade's,
 # as GDS, LEF, Liberty at each corner, the netlist, SPEF at each corner and one
 # SDC a mode.
 # The SPEF comes from the kit's one set of extraction rules, so each corner's
@@ -9,31 +8,28 @@
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow fast typical
 HANDOFF_MODES = func shift
-HANDOFF_DESIGNS ?= frozen eco 900 metal
+HANDOFF_DESIGNS ?= frozen eco 900
 
 # results folder of a level in a design
 handoff_results_frozen = build/$(1)
 handoff_results_eco = build/$(1)_eco
 handoff_results_900 = build/$(1)_900
-handoff_results_metal = build/$(1)_900_metal
 
 # The grade's constraints are written in a session of its own level, whose
 # settings choose the grade's period.
 handoff_flow_level_frozen = $(1)
 handoff_flow_level_eco = $(1)
 handoff_flow_level_900 = $(1)_900
-handoff_flow_level_metal = $(1)_900_metal
 
 # core clock period of each design in functional mode, in ps
 handoff_period_frozen = 1250
 handoff_period_eco = 1250
 handoff_period_900 = 1111
-handoff_period_metal = 1111
 
 # the views of one level, $(1) the design and $(2) the level
 define handoff_level
 $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(call handoff_results_$(1),$(2))/final.odb $(call handoff_results_$(1),$(2))/final.spef \
-  flow/lib/handoff_sdc.tcl $(FLOW_SDC_$(2)) $(if $(filter 900 metal,$(1)),flow/$(call handoff_flow_level_$(1),$(2))/setup.tcl)
+  flow/lib/handoff_sdc.tcl $(FLOW_SDC_$(2)) $(if $(filter 900,$(1)),flow/$(call handoff_flow_level_$(1),$(2))/setup.tcl)
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $(2) constraints, mode $$*"
 	$$(call flow_env,$(call handoff_flow_level_$(1),$(2))) FLOW_RESULTS=$(call handoff_results_$(1),$(2)) $(if $(filter eco,$(1)),FLOW_BLOCKS=$$(ECO_BLOCKS)) \
@@ -62,7 +58,6 @@ handoff-$(1)-$(2): $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2)_$(m
 endef
 
 $(foreach design,frozen eco 900,$(foreach level,dlc_bank dlc_top,$(eval $(call handoff_level,$(design),$(level)))))
-$(eval $(call handoff_level,metal,dlc_top))
 
 # ---- Top views, one session a corner
 
@@ -79,8 +74,8 @@ build/dlc_top/dlc_top.lef: build/dlc_top/dlc_top_slow.lib
 
 .PRECIOUS: build/dlc_top/top_abstract_%.stamp build/dlc_top/dlc_top_%.lib
 
-.PHONY: handoff $(foreach design,frozen eco 900,handoff-$(design)-dlc_bank handoff-$(design)-dlc_top) handoff-metal-dlc_top
-handoff: $(foreach design,$(HANDOFF_DESIGNS),$(if $(filter metal,$(design)),,handoff-$(design)-dlc_bank) handoff-$(design)-dlc_top)
+.PHONY: handoff $(foreach design,frozen eco 900,handoff-$(design)-dlc_bank handoff-$(design)-dlc_top)
+handoff: $(foreach design,$(HANDOFF_DESIGNS),handoff-$(design)-dlc_bank handoff-$(design)-dlc_top)
 	@find $(HANDOFF) -type f ! -name '*.log' | sort | xargs ls -l
 
 # ---- ECO'd top views, one session a corner, on the ECO'd bank's views
@@ -115,22 +110,6 @@ build/dlc_top_900/dlc_top.lef: build/dlc_top_900/dlc_top_slow.lib
 	@test -s $@ || { echo "layout: no $@"; exit 1; }
 
 .PRECIOUS: build/dlc_top_900/top_abstract_%.stamp build/dlc_top_900/dlc_top_%.lib
-
-# ---- Metal ECO'd top views, one session a corner, on the grade bank's views
-
-build/dlc_top_900_metal/top_abstract_%.stamp: build/dlc_top_900_metal/final.odb build/dlc_top_900_metal/final.spef FORCE
-	$(call content_stamp,build/dlc_top_900_metal/final.odb build/dlc_top_900_metal/final.spef $(FLOW_SDC_dlc_top_900) $(FLOW_ABSTRACT_SCRIPTS) flow/dlc_top_900_metal/setup.tcl flow/dlc_top_900/setup.tcl $(FLOW_SHARED_dlc_top_900) $(GRADE_BANK_VIEWS),$(PNR) $(PLATFORM_DIR) $*)
-
-build/dlc_top_900_metal/dlc_top_%.lib: build/dlc_top_900_metal/top_abstract_%.stamp $$(GRADE_BLOCKS)/dlc_bank/dlc_bank_slow.lib
-	@echo "layout: metal ECO'd top views at the $* corner"
-	$(call flow_env,dlc_top_900_metal) FLOW_DB=build/dlc_top_900_metal/final.odb FLOW_SPEF=build/dlc_top_900_metal/final.spef \
-	  FLOW_CORNERS=$* SDC_DRIVING_CELLS=0 \
-	  $(PNR) flow/lib/abstract.tcl 2>&1 | tee build/dlc_top_900_metal/abstract_$*.log
-
-build/dlc_top_900_metal/dlc_top.lef: build/dlc_top_900_metal/dlc_top_slow.lib
-	@test -s $@ || { echo "layout: no $@"; exit 1; }
-
-.PRECIOUS: build/dlc_top_900_metal/top_abstract_%.stamp build/dlc_top_900_metal/dlc_top_%.lib
 
 # ---- Figures of the integration notes, from the hand-off views of one design
 

@@ -1,5 +1,10 @@
 # Metal-only ECO of the 900 MHz grade's top
 
+# The Makefile does not include this file: the grade's top is laid out from
+# the revision 0x03 sources, so no metal-only stage stands in the build. It
+# builds level dlc_top_900_metal of release 1.2 at commit 26ab721, with
+# eco/flag_gates.tcl, flow/lib/metal_eco.tcl and their configuration.
+
 # The metal level starts from the grade's routed top, keeps its bank and
 # every cell, and connects spares by the gate patch of eco/flag_gates.tcl.
 METAL = dlc_top_900_metal

@@ -54,7 +54,7 @@ CHECKS_900_SETTINGS = CHECKS_DIR=build/checks_900 CHECK_GRADE=900 \
   CHECK_BANK_SPEF=build/dlc_bank_900/final.spef CHECK_BANK_SYNTH=build/dlc_bank_900/synth.v \
   CHECK_TOP_NETLIST=build/dlc_top_900/final.v CHECK_TOP_DEF=build/dlc_top_900/final.def \
   CHECK_TOP_SPEF=build/dlc_top_900/final.spef CHECK_TOP_SYNTH=build/dlc_top_900/synth.v \
-  CHECK_RTL="$(addprefix $(GRADE_SRC)/,$(TOP_SOURCES))" CHECK_ID=444C4302
+  CHECK_RTL="$(addprefix $(METAL_SRC)/,$(TOP_SOURCES))" CHECK_ID=444C4303
 
 .PHONY: checks-900 check-bad-900
 checks-900:
