@@ -84,18 +84,19 @@ counts: build/dlc_bank/synth.v build/dlc_top/synth.v
 
 # ---- Continuous integration
 
-# The test command of the README. Sign-off groups that need only the sources,
-# the bank through global placement with its constraint and floorplan checks,
-# equivalence of that netlist with the RTL, and the early sign-off of each
-# level. Every step stops the run when it fails.
+# The test command of the README. Sign-off checks that need only the sources
+# (lock, design, bench, mutants and coverage), the bank through global
+# placement with its constraint and floorplan checks, equivalence of that
+# netlist with the RTL, and the early sign-off of each level. Every step stops
+# the run when it fails.
 CI_OUT = build/ci
 
 ci: ci-function ci-flow ci-early ci-grade
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff run signoff/dlc_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/dlc_bank_function
-	signoff run signoff/dlc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/dlc_top_function
+	signoff run signoff/dlc_bank.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dlc_bank_function
+	signoff run signoff/dlc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dlc_top_function
 
 ci-flow: build/dlc_bank/3_place.odb
 	$(MAKE) check-constraints CONSTRAINT_LEVELS=dlc_bank
