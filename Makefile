@@ -27,6 +27,7 @@ include flow/grade.mk
 include scripts/checks.mk
 include eco/eco.mk
 include scripts/dropin.mk
+include scripts/spill_rate.mk
 
 # the flow's last bank netlist, which flow/flow.mk may name
 BANK_FLOW_NETLIST ?= build/dlc_bank/final.v

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+# Spill rate measurement runs
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_models import CheckError, write_cell_models  # noqa: E402
+
+BENCH = "tb/dlc_spill_rate_tb.sv"
+BENCH_TOP = "dlc_spill_rate_tb"
+KIT_CELLS = {"ICGx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"}
+MACROS = ["macros/fakeregfile_128x64.v", "macros/fakeram_256x64.v"]
+SPEC_LIMIT = 2.0
+
+# grade: design description, source root and clock period
+GRADES = {
+    "800": ("design.json", "", 1.25),
+    "900": ("designs/dlc_top_900.json", "build/metal/src/", 1.111),
+}
+
+# Cases: name, new distinct regions per cycle, repeat records per cycle, and
+# how the new regions are spread: 4 goes round the four bitmap SRAMs in turn,
+# 1 keeps to one SRAM, 0 draws regions at random. Hits fill the other ports.
+# A to E are the named cases, N the rates above two in turn, F the random
+# regions and R the repeats at other new-region rates.
+CASES = [
+    ("A", 2.0, 0.0, 4),
+    ("B0.5", 0.5, 2.0, 4),
+    ("B1.0", 1.0, 2.0, 4),
+    ("B1.5", 1.5, 2.0, 4),
+    ("C1.0", 1.0, 0.0, 4),
+    ("C1.5", 1.5, 0.0, 4),
+    ("C1.8", 1.8, 0.0, 4),
+    ("D", 0.05, 3.95, 4),
+    ("E1.0", 1.0, 0.0, 1),
+    ("E2.0", 2.0, 0.0, 1),
+    ("N2.1", 2.1, 0.0, 4),
+    ("N2.2", 2.2, 0.0, 4),
+    ("N2.5", 2.5, 0.0, 4),
+    ("F1.0", 1.0, 0.0, 0),
+    ("F1.2", 1.2, 0.0, 0),
+    ("F1.5", 1.5, 0.0, 0),
+    ("F1.6", 1.6, 0.0, 0),
+    ("F1.7", 1.7, 0.0, 0),
+    ("F1.8", 1.8, 0.0, 0),
+    ("F2.0", 2.0, 0.0, 0),
+    ("R0.5+3.5", 0.5, 3.5, 4),
+    ("R1.0+1", 1.0, 1.0, 4),
+    ("R1.0+3", 1.0, 3.0, 4),
+    ("R1.5+1", 1.5, 1.0, 4),
+    ("R1.5+2.5", 1.5, 2.5, 4),
+    ("R1.8+1", 1.8, 1.0, 4),
+    ("R1.8+2.2", 1.8, 2.2, 4),
+    ("R2.0+1", 2.0, 1.0, 4),
+    ("R2.0+2", 2.0, 2.0, 4),
+]
+SPREAD_NAMES = {4: "turn", 1: "one", 0: "random"}
+SEEDS = [1, 2, 3]
+RATE_LINE = re.compile(r"^RATE (.*)$")
+
+
+def progress(text):
+    print(f"spill-rate: {text}", flush=True)
+
+
+def file_list(grade, folder):
+    # the grade's RTL, SRAM and cell models, its bench package and the bench
+    design_path, root, _ = GRADES[grade]
+    if not os.path.exists(design_path):
+        raise CheckError(f"no design description {design_path}")
+    with open(design_path) as handle:
+        design = json.load(handle)
+    packages = [path for path in design["bench"]["files"] if path.endswith("dlc_tb_pkg.sv")]
+    if len(packages) != 1:
+        raise CheckError(f"{design_path} names {len(packages)} bench packages, expected 1")
+    files = design["files"] + [root + path for path in MACROS]
+    files += write_cell_models(KIT_CELLS, os.path.join(folder, "models"))
+    files += packages + [BENCH]
+    missing = [path for path in files if not os.path.exists(path)]
+    if missing:
+        raise CheckError(f"{len(missing)} files of grade {grade} are missing, first {missing[0]}")
+    path = os.path.join(folder, "files.f")
+    with open(path, "w") as handle:
+        handle.write("\n".join(os.path.abspath(name) for name in files) + "\n")
+    return path
+
+
+def parse_fields(text):
+    return dict(item.split("=", 1) for item in text.split())
+
+
+def run_case(grade, files, folder, case, seed, timeout, bad):
+    # run one case and seed, and return its figures or the reason it failed
+    name, new, repeats, srams = case
+    period = GRADES[grade][2]
+    label = f"{grade}_{name}_seed{seed}" + (f"_bad_{bad}" if bad else "")
+    log = os.path.join(folder, label + ".log")
+    command = shlex.split(os.environ["SIM"]) + ["-f", files, "--top", BENCH_TOP, "--timescale", "1ns/1ps",
+                                                f"+case={name}", f"+seed={seed}", f"+new={new}",
+                                                f"+repeats={repeats}", f"+srams={srams}", f"+period_ns={period}"]
+    if bad:
+        command.append(f"+bad={bad}")
+    started = time.time()
+    try:
+        with open(log, "w") as handle:
+            done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return label, None, f"past {timeout} s", time.time() - started
+    seconds = time.time() - started
+    with open(log) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    rates = [RATE_LINE.match(line) for line in lines]
+    rates = [match.group(1) for match in rates if match]
+    verdicts = [line for line in lines if line.startswith("SPILL RATE ")]
+    errors = [line for line in lines if line.startswith("ERROR")]
+    if done.returncode != 0:
+        return label, None, f"simulator exit {done.returncode}" + (f", {errors[0]}" if errors else ""), seconds
+    if len(rates) != 1 or len(verdicts) != 1:
+        return label, None, f"{len(rates)} RATE lines and {len(verdicts)} verdicts in {log}", seconds
+    fields = parse_fields(rates[0])
+    if not verdicts[0].startswith("SPILL RATE PASS") or fields.get("lost") != "0" or fields.get("errors") != "0":
+        return label, fields, (errors[0] if errors else verdicts[0]), seconds
+    return label, fields, None, seconds
+
+
+def describe():
+    done = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True)
+    return done.stdout.strip() or "unknown"
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return f"{low}" if low == high else f"{low}-{high}"
+
+
+def summary_table(results, grades, cases):
+    # one row per grade and case, seeds as min-max
+    header = (f"{'grade':<6}{'case':<10}{'new/cyc':>8}{'rep/cyc':>8}{'srams':>8}{'limit':>8}"
+              f"{'ready_low':>11}{'first_low':>11}{'longest':>9}{'rec/kcyc':>11}{'lost':>6}  ing_ready")
+    rows = [header, "-" * (len(header) + 20)]
+    for grade in grades:
+        for case in cases:
+            name, new, repeats, srams = case
+            figures = [results.get((grade, name, seed)) for seed in SEEDS]
+            if any(figure is None for figure in figures):
+                rows.append(f"{grade:<6}{name:<10}  FAIL: a run of this case gave no figures")
+                continue
+            low = [int(figure["ready_low"]) for figure in figures]
+            first = [int(figure["first_low"]) for figure in figures if int(figure["first_low"]) >= 0]
+            longest = [int(figure["longest_low"]) for figure in figures]
+            rate = [int(figure["records_per_kcycle"]) for figure in figures]
+            lost = [int(figure["lost"]) for figure in figures]
+            limit = "within" if new <= SPEC_LIMIT else "above"
+            if max(low) == 0:
+                state = "stays high"
+            elif min(low) > 0:
+                state = "falls"
+            else:
+                state = f"falls in {sum(1 for value in low if value)} of {len(low)} seeds"
+            rows.append(f"{grade:<6}{name:<10}{new:>8.2f}{repeats:>8.2f}{SPREAD_NAMES[srams]:>8}{limit:>8}"
+                        f"{span(low):>11}{(span(first) if first else '-'):>11}{span(longest):>9}{span(rate):>11}"
+                        f"{span(lost):>6}  {state}")
+        rows.append("")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="measure ing_ready under spill traffic in the simulator")
+    parser.add_argument("--out", default="build/spill_rate", help="output folder")
+    parser.add_argument("--grade", action="append", choices=sorted(GRADES), help="grades to run, all by default")
+    parser.add_argument("--only", action="append", default=[], help="run only these cases")
+    parser.add_argument("--jobs", type=int, default=4, help="simulator runs at a time")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    parser.add_argument("--bad", choices=["count", "region"],
+                        help="run the first case and seed with a bad input, which must fail its loss check")
+    arguments = parser.parse_args()
+    if not os.environ.get("SIM"):
+        raise CheckError("no simulator command in SIM")
+    if arguments.jobs < 1 or arguments.jobs > 4:
+        raise CheckError("--jobs must lie between 1 and 4")
+    grades = arguments.grade or sorted(GRADES)
+    cases = [case for case in CASES if not arguments.only or case[0] in arguments.only]
+    if not cases:
+        raise CheckError("no case selected")
+    os.makedirs(arguments.out, exist_ok=True)
+    files = {}
+    for grade in grades:
+        folder = os.path.join(arguments.out, grade)
+        os.makedirs(folder, exist_ok=True)
+        files[grade] = file_list(grade, folder)
+
+    # run a bad input alone, which passes only when its run fails
+    if arguments.bad:
+        grade = grades[0]
+        label, fields, reason, seconds = run_case(grade, files[grade], os.path.join(arguments.out, grade), cases[0],
+                                                  SEEDS[0], arguments.timeout, arguments.bad)
+        if reason is None:
+            progress(f"{label}: the bad input {arguments.bad} passed, so the loss check is blind to it")
+            print("spill-rate: FAIL")
+            return 1
+        progress(f"{label}: failed as it must in {seconds:.1f} s: {reason}")
+        if fields:
+            progress(f"{label}: lost={fields.get('lost')} errors={fields.get('errors')}")
+        print("spill-rate: PASS, the bad input failed")
+        return 0
+
+    # run every case and seed of every grade
+    jobs = [(grade, case, seed) for grade in grades for case in cases for seed in SEEDS]
+    progress(f"{len(jobs)} runs, {arguments.jobs} at a time")
+    results = {}
+    failures = []
+    started = time.time()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {pool.submit(run_case, grade, files[grade], os.path.join(arguments.out, grade), case, seed,
+                               arguments.timeout, None): (grade, case, seed) for grade, case, seed in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            grade, case, seed = futures[future]
+            label, fields, reason, seconds = future.result()
+            results[(grade, case[0], seed)] = fields if reason is None else None
+            if reason is None:
+                progress(f"{label}: ready low {fields['ready_low']} of {fields['cycles']} cycles, "
+                         f"{fields['accepted']} records, lost {fields['lost']}, in {seconds:.1f} s")
+            else:
+                failures.append(label)
+                progress(f"{label}: FAIL in {seconds:.1f} s: {reason}")
+
+    # write the summary
+    rows = [f"spill rate of commit {describe()}, seeds {', '.join(str(seed) for seed in SEEDS)} as min-max", ""]
+    rows += summary_table(results, grades, cases)
+    rows += [f"{len(jobs)} runs in {time.time() - started:.0f} s, {arguments.jobs} at a time.",
+             "ready_low: cycles of the 1,500-cycle window with ing_ready low while every port offered a record",
+             "(the four ports' ready bits were equal in every cycle). first_low: the window cycle of the first.",
+             "longest: the longest run of low cycles. limit: new distinct regions per cycle against the",
+             "specification's spill limit of two. srams: new regions round the four SRAMs in turn, all in one",
+             "SRAM, or at random. lost: accepted page records in no run word and under no region word."]
+    path = os.path.join(arguments.out, "summary.txt")
+    with open(path, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+    print("\n".join(rows))
+    if failures:
+        progress(f"{len(failures)} of {len(jobs)} runs failed, first {failures[0]}")
+        print("spill-rate: FAIL")
+        return 1
+    progress(f"summary in {path}")
+    print("spill-rate: PASS, every run finished and lost no record")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"spill-rate: FAIL, {error}")
+        sys.exit(1)
