@@ -154,9 +154,11 @@ A page record (marker 0) logs the page ``frame``. Any 40-bit frame is
 accepted. A marker record advances its source's watermark exactly as a page
 record does, and its frame is ignored.
 
-You must send the records of each source in sequence order. Records of one
-source that are accepted in the same cycle are taken in port order, port 0
-first, and the rest of this document calls that the lane order.
+Records of one source that are accepted in the same cycle are taken in port
+order, port 0 first, and the rest of this document calls that the lane order.
+Each record's sequence must not be before that of the previous record of its
+source (section Cuts and the before rule). A source therefore steps forward by
+0 to 32,768, modulo 2\ :sup:`16`, and may skip numbers.
 
 
 Ingest ports
@@ -460,9 +462,21 @@ That order is the order of acceptance, and port order within one cycle,
 because every queue on the way keeps its order and each table pipeline takes
 its oldest record first. A set spills only when it already holds four other
 pages of either open round. The one outcome that depends on internal timing is
-a drain that frees ways while newer-round records of the same set arrive: a
-record may then find a way that the drain has just freed, or spill, and both
-outcomes are correct. Outside that case the output is exactly predictable.
+a drain that frees ways while newer-round records of the same set reach their
+table: a record may then find a way that the drain has just freed, or spill,
+and both outcomes are correct. Outside that case the output is exactly
+predictable.
+
+Only a record that reaches its table after completion can meet the drain. At
+most 43 records wait ahead of a record in its bank (44 credits), each table
+pipeline takes one lookup per cycle, and the drain takes the slot of a waiting
+lookup at most once in eight cycles. While its bank does not hold its lookups
+for waiting spills (section Throughput and limits), a record therefore reaches
+its table within 54 cycles of its acceptance, and a newer-round record
+accepted at least 54 cycles before completion meets no drain. The wait for
+spills has no bound: while other banks keep the region bitmap busy with new
+regions, the spills of one bank can wait, and its lookups with them, for as
+long as those spills go on, even below the spill limit.
 
 Repeats
 -------
@@ -584,8 +598,8 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. The engine performs the access in the core and raises ``reg_ack``. For a
    read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 #. You drop ``reg_req``.
-#. The engine drops ``reg_ack``. You may start the next access once you see it
-   low.
+#. The engine drops ``reg_ack`` at the first ``reg_clk`` edge that samples
+   ``reg_req`` low. You may start the next access once you see it low.
 
 The access takes effect at one ``clk`` edge between the request and the
 acknowledge. Outside a reset, ``reg_ack`` rises within 16 ``reg_clk`` cycles
@@ -709,6 +723,14 @@ Address  Counter             Counts
 Counters are 32 bits wide and wrap. Only a core reset clears them, and a read
 never does. A word counts as sent when it is transferred at the list port.
 
+A counter or flag that a record changes (``CNT_RECORDS``, ``CNT_MARKERS``,
+``CNT_LATE`` and ``FLAGS`` bit 5) changes at the third ``clk`` edge after the
+record's acceptance. ``CNT_REGIONS``, ``CNT_RUNS`` and ``CNT_ROUNDS`` count a
+word at the second edge after its transfer, and ``STATUS`` bit 17 clears at
+the first edge after the transfer of the end-of-round word. A read that takes
+effect at a later edge sees the change, and a read at that edge or before does
+not.
+
 Every access is idempotent. Performed twice, it has the same effect as once,
 with two exceptions that do no harm: a repeated arm reads back result 2, and a
 repeated ``FLAGS`` clear also clears a flag set between the two.
@@ -746,8 +768,9 @@ handshake.
      - Unaffected.
      - As for ``rst_n``.
    * - ``list_valid``
-     - Low from the third ``clk`` edge after the fall. The word on offer and
-       the rest of that round's output are dropped.
+     - Low from the third ``clk`` edge after the fall. A word on offer at
+       that edge is transferred if ``list_ready`` is high there, and dropped
+       otherwise. The rest of that round's output is dropped.
      - Unaffected.
      - As for ``rst_n``.
    * - ``reg_ack``
@@ -766,8 +789,10 @@ clear, and ``STATUS`` bit 18 shows when the clear is done.
 A register reset alone clears only the front end and the handshake. Rounds,
 registers, ingest and the list port go on unchanged.
 
-When ``reg_ack`` may rise again and ``reg_req`` is still high, the held access
-is performed, perhaps for the second time, and answered. If you drop
+When ``reg_ack`` may rise again and ``reg_req`` is still high, the engine
+samples the held request at that edge as a new one. The access is performed,
+perhaps for the second time, and answered within the 16 ``reg_clk`` cycles
+of section Access protocol, an arm included. If you drop
 ``reg_req`` during a reset, the access may or may not have taken effect. An
 access held across a core reset acts on the reset state. An arm of round *N*
 held across a core reset is therefore refused with result 4 (cuts missing),
@@ -832,8 +857,9 @@ either.
      - Records accepted up to the third ``clk`` edge after the fall are
        discarded with everything else the core holds.
    * - ``rst_n`` while a list word is on offer
-     - The word is dropped untransferred, and the round's output ends without
-       an end-of-round word.
+     - The word is transferred only if ``list_ready`` is high at the third
+       ``clk`` edge after the fall, and the rest of the round's output is
+       dropped (section Reset).
    * - Either reset during a register access
      - A request still held when ``reg_ack`` may rise again is performed,
        perhaps twice, and answered. A request dropped during the reset may or
