@@ -24,3 +24,4 @@ set spare_island_share 0.01
 set spare_island_reach 25.0
 set spare_island_clock clk
 set spare_island_focus {u_regs 4 u_round_tag 2 u_list_out 2}
+set spare_island_legalize_first 1

@@ -15,7 +15,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -routability_driven -density $place_density
 
 # add the spare islands where the level has them, before the chains take their flops
+# Global placement leaves some cells over the macros, which legalization then
+# moves far, so a level with many macros legalizes first and the islands see
+# where its logic stands.
 if {[info exists spare_island_share]} {
+  if {[info exists spare_island_legalize_first] && $spare_island_legalize_first} {
+    detailed_placement
+  }
   source flow/lib/spare_islands.tcl
 }
 
