@@ -30,7 +30,8 @@ GRADES = {
 # how the new regions are spread: 4 goes round the four bitmap SRAMs in turn,
 # 1 keeps to one SRAM, 0 draws regions at random. Hits fill the other ports.
 # A to E are the named cases, N the rates above two in turn, F the random
-# regions and R the repeats at other new-region rates.
+# regions, and R and G the repeats at other new-region rates, in turn and at
+# random.
 CASES = [
     ("A", 2.0, 0.0, 4),
     ("B0.5", 0.5, 2.0, 4),
@@ -40,6 +41,8 @@ CASES = [
     ("C1.5", 1.5, 0.0, 4),
     ("C1.8", 1.8, 0.0, 4),
     ("D", 0.05, 3.95, 4),
+    ("E0.25", 0.25, 0.0, 1),
+    ("E0.5", 0.5, 0.0, 1),
     ("E1.0", 1.0, 0.0, 1),
     ("E2.0", 2.0, 0.0, 1),
     ("N2.1", 2.1, 0.0, 4),
@@ -61,6 +64,14 @@ CASES = [
     ("R1.8+2.2", 1.8, 2.2, 4),
     ("R2.0+1", 2.0, 1.0, 4),
     ("R2.0+2", 2.0, 2.0, 4),
+    ("G0.5+1", 0.5, 1.0, 0),
+    ("G0.5+2", 0.5, 2.0, 0),
+    ("G0.5+3.5", 0.5, 3.5, 0),
+    ("G1.0+1", 1.0, 1.0, 0),
+    ("G1.0+2", 1.0, 2.0, 0),
+    ("G1.0+3", 1.0, 3.0, 0),
+    ("G1.5+1", 1.5, 1.0, 0),
+    ("G1.5+2.5", 1.5, 2.5, 0),
 ]
 SPREAD_NAMES = {4: "turn", 1: "one", 0: "random"}
 SEEDS = [1, 2, 3]
