@@ -887,6 +887,15 @@ as ``FIGURE records_per_kcycle``:
   ``list_ready`` high.
 
 The region bitmap takes at most two distinct spilled regions per cycle, the
-specification's spill limit. Repeats of recent regions are filtered before it
-and do not count. Above the limit, spills wait in the banks, lookups are held,
-``ing_ready`` falls and throughput drops. No record is lost.
+specification's spill limit, and it sustains that rate only where new regions
+go round its four SRAMs in turn. Each SRAM, selected by region bits 6:5,
+takes a new region every second cycle. Full rate is promised under the
+sustained workload above, and under spill traffic of at most one new distinct
+region per cycle, no more than one in two cycles in the same SRAM, with at
+most two repeats of recent regions per cycle. Beyond that, spills wait in the
+banks, lookups are held, ``ing_ready`` can fall and throughput drops. No
+record is lost. The filters drop repeats of recent regions before the bitmap,
+but repeats travel the same spill paths as new regions, so above one new
+region per cycle they cost throughput too: with 1.5 new regions spread at
+random and one repeat per cycle, ``ing_ready`` was low in up to a fifth of the
+cycles. The README lists the measured cases.
