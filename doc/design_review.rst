@@ -8,7 +8,9 @@ the fix made in the plan, and the bench run or flow run that is to cover it.
 Rows R1 to R10 come from the first review and rows S1 to S5 from the second.
 Rows E1 to E4 come from the review of the set-index hash ECO, which read the
 replacement mix, the ECO method and the hand-off against the requirements and
-the built design. Row F1 comes from a bench run added after release 1.0. Rows G1 to G5 come
+the built design. Row F1 comes from a bench run added after release 1.0, and
+rows F2 and F3 from bench steps added after release 1.2, which found faults
+in the frozen RTL. Rows G1 to G5 come
 from the review of the plan for the 900 MHz speed grade (release 1.1), and rows H1 to H4 from the
 review of the plan for spare cells and a metal-only ECO (release 1.2). Bench runs are named by their ``+test=`` value. Every bench
 run named here passes in the sign-off command's bench check at both levels,
@@ -234,6 +236,28 @@ and ``runs/`` records the layout runs.
        design is unchanged.
      - ``test=walk``, which also fails when the walk's wait count is
        inverted (top mutant 28)
+   * - F2
+     - A walk word of the bitmap merged into a pending read-modify-write that
+       stood ahead of its SRAM's previous walk word, still waiting. The two
+       words were written out of walk order, and each word's regions were
+       sent under the other's index, so the round lost regions and sent
+       others.
+     - serious
+     - A walk word merges only into an entry with no walk word behind it
+       (Plan, section RTL freeze).
+     - ``test=walk_order``, run by ``test=walk``, which fails on the RTL
+       before the mend
+   * - F3
+     - A register reset in the cycle that executes an arm write loaded
+       ``ARM``'s round while the handshake reset dropped the arm request, so
+       ``ARM`` read the new round with the earlier result and no arm was
+       performed.
+     - moderate
+     - ``ARM``'s round loads only while the handshake is not in reset, and
+       the held access is performed again after the reset (Plan, section RTL
+       freeze).
+     - ``test=arm_reset``, run by ``test=reset_reg``, which fails on the RTL
+       before the mend
    * - G1
      - A draft scaled the top's port budgets with the period, to 0.49 ns for
        ingest and 0.54 ns for the list port. The card's neighbours do not get
@@ -272,10 +296,12 @@ and ``runs/`` records the layout runs.
        setup files (``flow/dlc_bank_900``, ``flow/dlc_top_900``) and build
        folders. A shared script changes only behind a setting that the
        grade's files alone make, and only where the 800 MHz final DEFs stay
-       byte for byte those of release 1.0.1. Their sums are committed in
-       ``runs/r16_final_defs.sha256``.
+       byte for byte those of the build that the sums in
+       ``runs/r23_final_defs.sha256`` record, run R23, whose banks are those
+       of release 1.0.1.
      - ``make check-800-defs`` after every change of a shared file (runs R17
-       and R18)
+       and R18). It compares with release 1.0.1's sums up to run R22 and with
+       run R23's since.
    * - G4
      - The sign-off times the top against the bank's Liberty view, and flat
        timing over both levels is the project's own check, tied to the
@@ -317,7 +343,9 @@ and ``runs/`` records the layout runs.
        within reach.
      - ``make metal-reach`` and ``make metal-reach-bad`` (a missing net
        fails it), and the equivalence check of ``dlc_top_900_metal``, in
-       run R21; the reach check and the equivalence check again in run R22
+       run R21 and in run R22 (commit 26ab721). Since run R23 the grade's top is
+       laid out from the revision 0x03 sources, and these checks are outside
+       the build.
    * - H2
      - The island mix named MUX2, which the kit's libraries do not have, so
        creating islands by master name fails.
@@ -332,8 +360,9 @@ and ``runs/`` records the layout runs.
      - The stage is in the RTL patch: the tagger registers the
        disabled-source term at E1, as it does ``e1_late``, and the gate
        patch takes a spare flop for it.
-     - the equivalence check of ``dlc_top_900_metal`` in runs R21 and R22,
-       and ``test=flag6``
+     - the equivalence check of ``dlc_top_900_metal`` in run R21 and in run
+       R22 (commit 26ab721), and ``test=flag6``, which runs on ``dlc_top_900``
+       since run R23
    * - H4
      - Software that reads revision 0x03 finds no row in the rotation table
        and cannot predict the order of run words.
@@ -342,4 +371,5 @@ and ``runs/`` records the layout runs.
        ``ID`` field reads 0x03 as revision 0x02's mix with ``FLAGS`` bit 6.
      - the bench's run-order check, which reads the revision from ``ID`` and
        expects revision 0x02's order for 0x03, in every bench run of
-       ``dlc_top_900_metal``
+       ``dlc_top_900`` since run R23, and of ``dlc_top_900_metal`` in runs
+       R21 and R22

@@ -199,8 +199,12 @@ ordered with the region walk's clear of the same word. The walk takes at least
 one SRAM slot in eight while spills arrive, so spills that keep one SRAM busy
 can hold each of its walk words for up to seven cycles, which the drain time of
 the Interface allows for. The bitmap sustains two distinct regions per cycle
-where they spread over its SRAMs. Spills to distinct words of one SRAM are
-taken at one every two cycles, the length of a read-modify-write.
+where new regions go round its four SRAMs in turn and none repeats. Where new
+regions fall on the SRAMs at random, ``ing_ready`` starts to fall at a lower
+rate of new regions, and repeats of recent regions cost throughput where new
+regions come fast (see the README's weaknesses, run R23). Spills to distinct
+words of one SRAM are taken at one every two cycles, the length of a
+read-modify-write.
 
 
 Bank ports
@@ -899,18 +903,29 @@ The RTL is frozen at commit 48d86e5, after the first full pass through
 sign-off at both levels. From then on an RTL change needs a reason from a
 report, a review or a failing test, and its commit message names it. The
 hash change is made as an ECO on the frozen design, as the integration notes
-describe. Three changes have followed. Commit 5d511fc names the sign-off
-report line that called for it, and commits 3327c0d and 54326d1 remove logic
-that serves no function from the bitmap and the merge (run R9).
+describe. Four commits have changed it since. Commit 5d511fc names the
+sign-off report line that called for it, and commits 3327c0d and 54326d1
+remove logic that serves no function from the bitmap and the merge (run R9).
+
+Commit 0c67aa1 mends two faults of the top that the bench steps
+``walk_order`` and ``arm_reset`` find. A walk word of the bitmap merges only
+into a pending read-modify-write with no walk word behind it, because a walk
+word that merged ahead of its SRAM's previous, still waiting walk word was
+written first, and the two words' regions were sent under each other's index.
+``ARM``'s round loads only while the register handshake is not in reset,
+because a register reset in the cycle that executes an arm write loaded the
+round without performing the arm. Both mends lie in the top, so the banks do
+not change.
 
 As built
 ========
 
 The frozen design was built to GDS at both levels (run R6 in ``runs/``), and
 the bank was built again with its hash regions sized for the later hash (run
-R10) and at 6% placement growth (run R11). The last build, from a clean
-checkout, is run R14. The sections above give the figures of the run they
-name. This section lists what differs from the first plan and why.
+R10) and at 6% placement growth (run R11). Every top was laid out again from
+the mended RTL in run R23 (section RTL freeze). The sections above give the
+figures of the run they name. This section lists what differs from the first
+plan and why.
 
 =====================================  ===============  ==========================
 Item                                   First plan       Built
@@ -1007,15 +1022,15 @@ sign-off configuration, ``signoff/dlc_bank_eco.toml`` and
 Speed grade 900 MHz
 ===================
 
-Release 1.1 adds a 900 MHz grade of the same part: the ECO'd design (the new
-set-index hash, ``ID`` revision 0x02) implemented again with ``clk`` at
-1.111 ns, as levels ``dlc_bank_900`` (placed four times) and ``dlc_top_900``.
-It is a drop-in for the card. Its bank abstract has the 800 MHz outline, pins
-and pin layers, and its top the same die, pins and bank and SRAM places
-(``make check-dropin``). Both grades build from one commit: ``make grade``
-builds the 900 MHz levels into ``build/dlc_bank_900`` and
-``build/dlc_top_900``, and the 800 MHz grade builds as released. No RTL
-changed for the grade.
+The 900 MHz grade is the ECO'd design (the new set-index hash) implemented
+again with ``clk`` at 1.111 ns, as levels ``dlc_bank_900`` (placed four
+times) and ``dlc_top_900``. Its top is revision 0x03, which adds ``FLAGS``
+bit 6 (section Revision 0x03). The grade is a drop-in for the card. Its bank
+abstract has the 800 MHz outline, pins and pin layers, and its top the same
+die, pins and bank and SRAM places (``make check-dropin``). Both grades build
+from one commit, and ``make grade`` builds the 900 MHz levels into
+``build/dlc_bank_900`` and ``build/dlc_top_900``. No RTL changed for the
+grade's timing.
 
 Budgets
 -------
@@ -1052,49 +1067,56 @@ scan inputs are read apart, since in functional mode the top's chains reach
 them from the top's scan ports, whose 600 ps budget and route across the die
 put them about 350 ps after the functional inputs.
 
-The budgets come from the contexts of two builds, run R17's second layout
-and the first layout of run R18 (which had trial budgets of 475 ps, 525 ps
-and 825 ps). Each setup budget is the latest context rounded up to 25 ps with
-at least 20 ps to spare for the top. The functional hold budgets stay the
-800 MHz ones, which every context exceeds by more than 35 ps. The scan
-inputs' window is narrow: with a hold budget of -25 ps the bank padded each
-scan input with seven or eight hold buffers, and its scan-in paths met setup
-by only +6.4 ps (flow timing) with an 800 ps budget. Their hold budget is
-therefore the earliest context less 17 ps, -10 ps. The worst scan-in path
-of the final bank carries four hold buffers where the trial's carried seven,
-and meets setup by +42.3 ps in the flow's timing.
+The budgets come from the contexts of three builds: run R17's second layout,
+the first layout of run R18 (which had trial budgets of 475 ps, 525 ps and
+825 ps), and the first layout of run R21, whose new netlist, spare islands and
+kept nets moved the top's placement. Each setup budget is the latest context
+rounded up to 25 ps with at least 20 ps to spare for the top. The functional
+hold budgets stay the 800 MHz ones, which the contexts of runs R17 and R18
+exceed by more than 35 ps. The scan inputs' window is narrow: with a hold
+budget of -25 ps the bank padded each scan input with seven or eight hold
+buffers, and its scan-in paths met setup by only +6.4 ps (flow timing) with
+an 800 ps budget. Their hold budget is therefore the earliest context less
+17 ps, -10 ps.
 
-=========================  =========  =========  ============  ===========
-Figure, ps                 Latest or  Budget     Final layout  To spare,
-                           earliest              (run R18)     final
-=========================  =========  =========  ============  ===========
-Functional input, SS       400.2      450        382.4         67.6
-Functional output, SS      455.1      500        455.5         44.5
-Scan input, SS             775.7      800        799.3         0.7
-Functional input, FF       14.3       -25        20.4          45.4
-Functional output, FF      3.9        -60        8.9           68.9
-Scan input, FF             7.1        -10        10.0          20.0
-=========================  =========  =========  ============  ===========
+=========================  ============  ============  =========
+Figure, ps                 Runs R17,     Run R21,      Budget
+                           R18           first layout
+=========================  ============  ============  =========
+Functional input, SS       400.2         475.7         500
+Functional output, SS      455.1         514.8         550
+Scan input, SS             775.7         798.6         825
+Functional input, FF       14.3                        -25
+Functional output, FF      3.9                         -60
+Scan input, FF             7.1                         -10
+=========================  ============  ============  =========
 
-The bank then has 1,111 - 40 - 450 = 621 ps for a registered input path,
-571 ps for an output path, and 271 ps for a scan input in functional mode.
-``make checks-900`` runs the same script on the final assembly and fails
-where a context needs more than its budget (``check-contexts``). On the final
-layout the north-west bank's latest scan input arrives 0.7 ps inside its
-budget; the flat timing of that crossing meets setup by 75.9 ps. One bank
-constraint set holds in all four contexts, and no useful skew is taken at
-the bank pins.
-Release 1.2 derives the budgets again for its new layout (section Bank
-port budgets of the new layout).
+The table gives the latest context at SS and the earliest at FF. Run R21's
+first layout needed more than the budgets derived before it, 450 ps for an
+input and 500 ps for an output, in two contexts. These were ``u_bank_sw`` for
+its input ``rec_valid[2]``, whose crossbar register stood about 70 um north
+of the bank's pins, and ``u_bank_se`` for its output ``spill_valid``. Only
+the setup budgets were derived again from it.
+
+The bank then has 1,111 - 40 - 500 = 571 ps for a registered input path,
+521 ps for an output path and 246 ps for a scan input in functional mode. Its
+worst setup path is such a scan input, which meets setup by +13.1 ps in
+sign-off (runs R21 and R22). ``make checks-900`` runs the same script on the
+final assembly and fails where a context needs more than its budget
+(``check-contexts``). On the current layout the least margins to the budgets
+are 54.4 ps for setup and 21.8 ps for hold, both at a scan input
+(run R23). One bank constraint set must hold in all four contexts, and no
+useful skew is taken at the bank pins.
 
 What the implementation changed, and why
 -----------------------------------------
 
 The grade's own setup files (``flow/dlc_bank_900``, ``flow/dlc_top_900``)
-take the 800 MHz files and change only the following. Shared scripts gained
-hooks that only these files set, and the 800 MHz final DEFs, built again
-after each change, stayed byte for byte those of release 1.0.1 (``make
-check-800-defs``).
+take the 800 MHz files and change only the following. Shared scripts have
+hooks that only these files set. ``make check-800-defs`` compares the four
+800 MHz final DEFs with the sums of run R23 (``runs/r23_final_defs.sha256``),
+which for the banks are those of release 1.0.1, so a change of a shared file
+that moves the 800 MHz grade fails it.
 
 * Pins and outline. Each floorplan copies every pin from the 800 MHz
   floorplan's DEF, and the bank keeps the 800 MHz core size, so that the
@@ -1115,21 +1137,31 @@ check-800-defs``).
   the repair would refuse to take out (those that drive a port buffer), so
   that none is counted as gone ahead of another, and it may move a
   setup-critical load ahead of kept buffers where that load's own hold slack
-  allows. In run R17 one load moved; in the final layout of run R18 no load
-  could move, and two buffers came out.
+  allows. Where two hold buffers in a row behind a port are both taken out,
+  the first one's net joins the second one's, and the stage passes the first
+  one by.
 * The bank's port budgets, as above.
 
-Clock tree balance points were left as built, and the bank grid kept its
-800 MHz straps: its static drop is within the bank's 1.0% share (run R18).
+Clock tree balance points were left as built. The bank grid keeps its
+800 MHz straps, since the bank's static drop, 0.92% on VDD (run R21), is
+within its 1.0% share.
 
 
-Spare cells and a metal-only ECO (release 1.2)
-==============================================
+Spare cells and a metal-only ECO
+================================
 
-Release 1.2 lays out the base layers of the 900 MHz grade again, now with
-spare cells over both of its levels, so that the next functional change to
-the grade can be made in metal alone. The 800 MHz grade keeps only the hash
-regions' spares, and its final DEFs stay those of release 1.0.1.
+The 900 MHz grade has spare cells over both of its levels, so that a
+functional change to it can be made in metal alone. Its top is revision 0x03,
+synthesized and laid out from its sources, so every spare island of both
+levels is free. The 800 MHz grade keeps only the hash regions' spares.
+
+Release 1.2 made revision 0x03 as a metal-only change of the revision 0x02
+top, the level ``dlc_top_900_metal``. A metal-only change belongs to the
+layout that it was drawn for, and the grade's top is laid out from the mended
+RTL (section RTL freeze), so every one of its masks differs from that layout.
+The metal level is therefore outside the build and CI. Its flow stays in the
+tree as a worked example of a metal-only change and runs at commit 26ab721
+(section The metal-only change, revision 0x03).
 
 Spare islands
 -------------
@@ -1161,7 +1193,7 @@ Kind       Cell                                      Count
 That makes 15 cells and 1.93 um2 an island. The kit has no MUX2, so the AO22
 takes its place, with the select's complement from an INV. The cells of
 island *N* are named ``spare_island_N_<kind>_<k>``, with *k* from 0, and its
-tie nets ``spare_island_N_high`` and ``spare_island_N_low``. The metal-only
+tie nets ``spare_island_N_high`` and ``spare_island_N_low``. A metal-only
 stage finds the spares by these names and their cells, so they must not
 change.
 
@@ -1217,42 +1249,55 @@ the level's logic cells are (``make check-floorplan-900``, CI on the bank).
 ``make check-floorplan-bad-900`` takes the XOR2 out of one island of the bank,
 and the check fails on it.
 
-The table gives the figures of run R21, the development build of release 1.2;
-run R22, the release run, built the same layouts and gave the same figures.
+The table gives the bank's figures from run R23, whose bank layout is that of
+release 1.2 byte for byte (runs R21 and R22).
 
-==========================================  ==================  ==================
-Figure                                      ``dlc_bank_900``    ``dlc_top_900``
-==========================================  ==================  ==================
-Logic cells after global placement          25,563              38,524
-Islands wanted, 1% in islands of 15         17                  26
-Grid pitch                                  22.4 um             31.4 um
-Islands on the grid, at focus, for reach    18, 0, 2            18, 8, 8
-Islands, spare cells                        20, 300             34, 510
-Spare cells among the placed logic cells    1.16%               1.31%
-Spare flops; flops a chain                  40; 520 or 521      68; 1,047 or 1,048
-                                                                (``clk`` chains)
-Farthest row point with logic to an island  19.1 um             23.5 um
-Mean distance of cells to an island         --                  9.5 um; ``u_regs``
-                                                                7.1, ``u_round_tag``
-                                                                5.2, ``u_list_out``
-                                                                6.3 um
-Bank utilization, placed and routed         51.1%, 53.4%        --
-==========================================  ==================  ==================
+==========================================  ==================
+Figure                                      ``dlc_bank_900``
+==========================================  ==================
+Logic cells after global placement          25,071
+Islands wanted, 1% in islands of 15         17
+Grid pitch                                  22.4 um
+Islands on the grid, at focus, for reach    18, 0, 1
+Islands, spare cells                        19, 285
+Spare cells among the placed logic cells    1.12%
+Spare flops; flops a chain                  38; 520 or 521
+Farthest row point with logic to an island  19.3 um
+Bank utilization, placed and routed         51.1%, 53.2%
+==========================================  ==================
 
 The bank's routed utilization, spares included, is within the 52% target's
-two points. Every placed cell other than a buffer lies within 18.3 um (bank)
-and 21.8 um (top) of an island, except a few in the buffer channels in front
-of the SRAMs, where no island may go: the bank's SRAM read registers there
-lie up to 37.6 um from one, and the top's cells up to 30.3 um. The farthest
-buffer is a repeater in the top's east margin, 64.4 um from an island.
+two points. The SRAM read registers in the buffer channels in front of the
+SRAMs, where no island may go, lie up to about 36 um from an island. The top
+has 34 islands and 510 spare cells, 1.32% of its 38,757 logic cells, and its
+farthest row point with logic lies 21.9 um from an island (run R23). Its
+placement is legalized once before the islands are placed
+(``spare_island_legalize_first``), because global placement leaves cells over
+the banks that legalization then moves far. At both levels the reach is
+measured from the rows that hold logic, so cells in the buffer channels and
+buffers in the die's margins can lie farther from an island.
+
+Revision 0x03
+-------------
+
+Revision 0x03 adds ``FLAGS`` bit 6, set when a page record of a disabled
+source is accepted (Interface, section Registers), and ``ID`` reads
+0x444C_4303. The change is a patch over the grade's sources,
+``eco/flag_eco.patch`` for the RTL and the model, with
+``eco/flag_bench.patch`` for the bench. The tagger registers the
+disabled-source term at E1, as it does ``e1_late``, and the flag takes it at
+the next edge. The change lies in the top alone, so the grade's top is
+synthesized from the patched copy and laid out by the grade's flow with its
+spare islands, and its bank from the copy without the patch. The project's
+checks on the grade's assembly expect ``ID`` 0x444C_4303.
 
 Nets kept for the change
 ------------------------
 
 A gate patch in metal must connect to nets that the base netlist has under
 known names. Synthesis merges most of the logic that a change reads into
-larger cells, so the grade's top is synthesized from a copy of its sources in
-which ``eco/grade_hooks.patch`` keeps these signals as nets, with no change of
+larger cells, so the grade's sources keep, through ``eco/grade_hooks.patch``,
+the signals that the revision 0x03 change reads as nets, with no change of
 function:
 
 * the round tagger's per-lane enable select ``lane_enabled`` and page term
@@ -1262,28 +1307,34 @@ function:
 * the register block's read value ``read_value``, before its holding register
 
 Register outputs keep their names anyway, such as ``access_wdata`` and the
-core reset synchronizer. The kept nets cost 78 cells in synthesis.
+core reset synchronizer.
 
-A branch that the change adds on M2 to M4 joins a net's wires without moving
+A branch that a change adds on M2 to M4 joins a net's wires without moving
 them only where those wires lie on M2 to M4 too. Otherwise the router takes
-the net up again on the patch's layers, and the masks above change. The
-grade top's routing steps therefore keep these nets, the ``access_wdata``
-registers' outputs and every net of the core reset's buffer tree, 149 nets in
-all, on M2 to M4 (``eco_hook_nets`` in ``flow/dlc_top_900/route.tcl``,
+the net up again on the patch's layers, and the masks above change. The grade
+top's routing steps therefore keep these nets, the ``access_wdata``
+registers' outputs and every net of the core reset's buffer tree on M2 to M4
+(``eco_hook_nets`` in ``flow/dlc_top_900/route.tcl``,
 ``flow/lib/eco_hooks.tcl``).
 
 The metal-only change, revision 0x03
 ------------------------------------
 
-Revision 0x03 adds ``FLAGS`` bit 6, set when a page record of a disabled
-source is accepted (Interface, section Registers). The RTL change is a patch
-over the grade's sources (``eco/flag_eco.patch``): the tagger registers the
-disabled-source term at E1, as it does ``e1_late``, and the flag takes it at
-the next edge. Two separate syntheses differ by hundreds of cells, so the
-gate patch is written by hand on the base netlist's nets
-(``eco/flag_gates.tcl``), with island cells only. Every flop of the kit
-drives its complement, so the patch works with the complements of the
-registers it reads and makes.
+Release 1.2 made revision 0x03 in metal alone, on the revision 0x02 top of
+its own layout, as level ``dlc_top_900_metal``. At commit 26ab721, whose
+Makefile includes ``flow/metal.mk``, ``make metal`` builds that level, ``make
+signoff-metal`` signs it off, and ``make checks-metal`` runs the project's
+checks on its assembly. Runs R21 and R22 built it and signed it off. The tree
+keeps ``flow/metal.mk``, the stage's scripts (``flow/lib/metal_eco.tcl``,
+``flow/lib/metal_masks.py``, ``flow/lib/metal_picture.tcl``), the gate patch
+``eco/flag_gates.tcl`` and the level's setup files, design file and sign-off
+configuration, but the build does not use them, and neither the release nor
+CI names the level.
+
+Two separate syntheses differ by hundreds of cells, so the gate patch is
+written by hand on the base netlist's nets (``eco/flag_gates.tcl``), with
+island cells only. Every flop of the kit drives its complement, so the patch
+works with the complements of the registers it reads and makes.
 
 =================  =====  ==========================================================
 Gate               Cell   Function
@@ -1307,7 +1358,7 @@ of the revision's bit 0 move from its TIELO net to the TIEHI net of bit 1,
 which makes the revision 0x03.
 
 The stage (``flow/lib/metal_eco.tcl``, ``make metal``) reads the routed
-``dlc_top_900`` and changes only connections and wires:
+revision 0x02 ``dlc_top_900`` and changes only connections and wires:
 
 #. It finds each net of the patch by name or by the pin that drives it.
    The reset may be taken from any net of its buffer tree.
@@ -1328,42 +1379,20 @@ is still left out of the kept layers, for one reason: a branch that lands on
 a cell pin needs a V1 via, and a tie net that loses a pin loses one, and the
 via's enclosure on M1, which lies on the pin's own M1 shape, counts as an M1
 shape in the sign-off's frozen check. Its first run with M1 kept failed on 36
-changes on M1, and the stage's mask report of the same layout shows no
-difference on M1 but V1 vias (64 added, 55 removed). The sign-off's frozen check of
-``dlc_top_900_metal`` holds the cells, places, fill, clock tree, pins and
-outline, and the wires and vias of M5 to M9 and V4 to V9, against the routed
-``dlc_top_900``. Equivalence is against the resynthesized patched RTL.
+changes on M1 (run R21), and the stage's mask report of the same layout shows
+no difference on M1 but V1 vias (64 added, 55 removed). The sign-off's frozen
+check of ``dlc_top_900_metal`` holds the cells, places, fill, clock tree, pins
+and outline, and the wires and vias of M5 to M9 and V4 to V9, against the
+routed ``dlc_top_900``. Equivalence is against the resynthesized patched RTL.
 
 Because the base layers cannot change once the base is signed off, ``make
 metal-reach`` runs the stage's first two steps on the routed base before its
 sign-off. It fails where a net of the patch is missing, where such a net has
 wire above M4, or where a gate's spare adds more than 40 um of wire over the
 least that any pin of its nets would. ``make metal-reach-bad`` gives it a
-patch that reads a net the base does not have, and it fails.
+patch that reads a net the base does not have, and it fails. The patch fits
+only the layout that it was drawn for. On another layout of the top the
+islands and the nets stand elsewhere, and the reach check fails on it.
 
 A path through spares that misses setup is mended by nearer spares or a
 second spare buffer, never by a base-layer change.
-
-Bank port budgets of the new layout
------------------------------------
-
-The new netlist, the islands and the routing of the kept nets moved the top's
-placement. On the new layout two contexts needed more than release 1.1's
-budgets: ``u_bank_sw`` an input budget of 475.7 ps (``rec_valid[2]``, whose
-crossbar register now stands about 70 um north of the bank's pins) and
-``u_bank_se`` an output budget of 514.8 ps (``spill_valid``). The north-west
-scan input came within 1.4 ps of its budget. The budgets are derived again by
-the same rule, the latest context rounded up to 25 ps with at least 20 ps to
-spare. The hold budgets stay.
-
-=========================  =================  =========  ===============  ============
-Figure, ps                 Needed, first      Budget     Final layout     To spare,
-                           layout of 1.2                 (run R21)        final
-=========================  =================  =========  ===============  ============
-Functional input, SS       475.7              500        461.3            38.7
-Functional output, SS      514.8              550        423.3            126.7
-Scan input, SS             798.6              825        785.4            39.6
-=========================  =================  =========  ===============  ============
-
-The bank then has 1,111 - 40 - 500 = 571 ps for a registered input path,
-521 ps for an output path and 246 ps for a scan input in functional mode.

@@ -92,14 +92,18 @@ A change to a frozen file that the patch touches can stop it from applying.
 Revision 0x03
 =============
 
-Revision 0x03 is the first metal-only change of the 900 MHz grade. It adds
-``FLAGS`` bit 6, which a page record of a disabled source sets, and raises the
-``ID`` revision to 0x03 (Interface, sections Tagging and Register map). Its
-sources start from the grade's base in ``build/grade/src``, the ECO'd sources
-with ``grade_hooks.patch``, which keeps the nets that the change reads under
-their names. ``make metal-src`` copies them into ``build/metal/src``, applies
-``flag_eco.patch`` and then ``flag_bench.patch``, both without fuzz, and
-generates the directed cases again from the patched model.
+Revision 0x03 is the 900 MHz grade's top. It adds ``FLAGS`` bit 6, which a
+page record of a disabled source sets, and raises the ``ID`` revision to 0x03
+(Interface, sections Tagging and Register map). Its sources start from the
+grade's base in ``build/grade/src``, the ECO'd sources with
+``grade_hooks.patch``, which keeps the nets that a metal-only change reads
+under their names. ``make metal-src`` copies them into ``build/metal/src``,
+applies ``flag_eco.patch`` and then ``flag_bench.patch``, both without fuzz,
+and generates the directed cases again from the patched model. The grade's
+top is synthesized from that copy, and its design file
+(``designs/dlc_top_900.json``) reads the copy's sources and cases. The
+grade's bank is synthesized from ``build/grade/src``, since the change lies
+in the top alone.
 
 ===================================  ===================================================
 File                                 Change
@@ -116,14 +120,20 @@ File                                 Change
 ``tb`` (``flag_bench.patch``)        ``ID`` value and the checks of ``FLAGS`` bit 6
 ===================================  ===================================================
 
-The patch keeps the register stage that the gate change builds from spares.
-The tagger registers the term at E1 and the flag takes it at the next edge, so
-equivalence matches both flops, ``u_round_tag.e1_disabled`` and
+The patch has the register stage that the metal-only gate change builds from
+spares. The tagger registers the term at E1 and the flag takes it at the next
+edge, so equivalence matches both flops, ``u_round_tag.e1_disabled`` and
 ``u_regs.flags[6]``. The kept nets ``flags_select``, ``flags_write`` and
 ``read_value`` keep their form, so the flag's next state is
 ``~rst & (e1_disabled | (flags[6] & ~(flags_write & access_wdata[6])))`` and
 bit 6 of ``read_value`` takes ``flags_select & flags[6]`` in both the
-resynthesized RTL and the gate change.
+synthesized RTL and the gate change.
+
+Release 1.2 made revision 0x03 in metal alone on the revision 0x02 top, as
+level ``dlc_top_900_metal``, with the gate patch ``flag_gates.tcl`` (Plan,
+section The metal-only change, revision 0x03). The metal-only stage and its
+gate patch stay in the tree outside the build and CI, and run at commit
+26ab721, where ``make metal`` builds that level.
 
 ``make metal-model-test`` runs the patched model's self-tests, checks the
 regenerated cases against their generator and replays them. The regenerated
