@@ -80,7 +80,7 @@ dlc_top_900,power_mw,215.515
 dlc_top_900,setup_slack_ns,0.040759
 dlc_top_900,synth_cells,35872
 dlc_top_900,timed_endpoints,31916
-dlc_top_900,wire_length_um,359240
+dlc_top_900,wire_length_um,351455
 dlc_top_900_metal,bench_cycles,7661
 dlc_top_900_metal,bench_records_per_kcycle,4000
 dlc_top_900_metal,bench_window_end_ns,4996
