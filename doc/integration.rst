@@ -11,12 +11,12 @@ registers are specified in the LenaDelta-DLC Interface, and the floorplan,
 clocking and budgets in the LenaDelta-DLC Plan. These notes give what the
 hand-off views do not show.
 
-Every figure in these notes comes from run R15, a ``make signoff`` of the
-release 1.0.1 build from a clean checkout (README, section Releases), and most
-of them from that run's hand-off views of the released design, the ECO'd one,
-as ``make handoff-figures`` measures them (see Hand-off). The frozen design
-differs from it only inside the banks' hash cones and in two tie cells of the
-top.
+Every figure in these notes comes from run R23, the release run of release
+1.3 on a clean checkout (README, section Releases), unless the text names
+another run. Most of them come from that run's hand-off views of the released
+800 MHz design, the ECO'd one, as ``make handoff-figures`` measures them (see
+Hand-off). The frozen design differs from it only inside the banks' hash
+cones and in two tie cells of the top.
 
 
 Instantiation
@@ -56,9 +56,9 @@ edge.
 =========================================  ==========  ==========
 Figure                                     SS          FF
 =========================================  ==========  ==========
-Mean arrival of all 23,796 sinks           381.8 ps    223.4 ps
-Latest sink, late edge                     431.8 ps    255.5 ps
-Skew of all sinks                          31.7 ps     29.4 ps
+Mean arrival of all 23,796 sinks           411.8 ps    237.2 ps
+Latest sink, late edge                     455.4 ps    265.9 ps
+Skew of all sinks                          24.8 ps     20.2 ps
 Mean arrival inside a bank, from its pin   199.6 ps    108.6 ps
 Latest bank sink from its pin, late edge   222.8 ps    123.4 ps
 =========================================  ==========  ==========
@@ -74,19 +74,20 @@ design less their mean arrival in the bank alone.
 =============  ============  ======================  ==========  ==========
 Instance       Orientation   Bank sinks, mean (SS)   Pin, SS     Pin, FF
 =============  ============  ======================  ==========  ==========
-``u_bank_sw``  R0            379.3 ps                179.7 ps    114.0 ps
-``u_bank_se``  MY            378.0 ps                178.4 ps    112.9 ps
-``u_bank_nw``  R0            389.9 ps                190.3 ps    123.3 ps
-``u_bank_ne``  MY            388.0 ps                188.4 ps    121.7 ps
+``u_bank_sw``  R0            415.5 ps                215.9 ps    133.3 ps
+``u_bank_se``  MY            402.1 ps                202.5 ps    124.1 ps
+``u_bank_nw``  R0            412.6 ps                213.0 ps    129.8 ps
+``u_bank_ne``  MY            414.0 ps                214.4 ps    131.7 ps
 =============  ============  ======================  ==========  ==========
 
-The north banks' clock pins are farther from the spine's centre, where the
-tree branches, so their sinks are clocked about 11 ps after the south banks'.
-If you time the bank on its own, for example against its Liberty view, give
-its clock pin the arrival of the instance from this table.
+At SS the clock pins of ``u_bank_sw``, ``u_bank_nw`` and ``u_bank_ne`` lie
+within 2.9 ps of each other, and ``u_bank_se`` is clocked 10.5 to 13.4 ps
+before them (5.7 to 9.2 ps at FF). If you time the bank on its own, for
+example against its Liberty view, give its clock pin the arrival of the
+instance from this table.
 
 ``reg_clk`` has a tree of its own for the 67 flops of the register-port front
-end, with a latest sink at 74.1 ps at SS and 2.6 ps of skew.
+end, with a latest sink at 74.4 ps at SS and 1.1 ps of skew.
 
 
 Resets
@@ -200,13 +201,24 @@ crossing in place. On the hand-off views the worst slacks at the bank pins in
 =============  ==========  ==========  ===========  ==========
 Instance       In, setup   In, hold    Out, setup   Out, hold
 =============  ==========  ==========  ===========  ==========
-``u_bank_sw``  152.8 ps    83.2 ps     470.6 ps     104.5 ps
-``u_bank_se``  180.7 ps    63.1 ps     475.9 ps     104.5 ps
-``u_bank_nw``  80.1 ps     71.7 ps     539.2 ps     87.9 ps
-``u_bank_ne``  50.9 ps     79.1 ps     428.8 ps     85.1 ps
+``u_bank_sw``  193.7 ps    72.3 ps     519.0 ps     101.0 ps
+``u_bank_se``  186.7 ps    72.1 ps     375.9 ps     82.0 ps
+``u_bank_nw``  128.2 ps    87.9 ps     479.4 ps     77.0 ps
+``u_bank_ne``  115.5 ps    88.9 ps     414.1 ps     83.2 ps
 =============  ==========  ==========  ===========  ==========
 
 Setup is at SS and hold at FF, both with 5% OCV.
+
+Note that the scan inputs' 600 ps budget in ``func`` is less than the placed
+contexts need, because the top's chains reach those pins late in the cycle.
+The bank budget check (``scripts/bank_contexts.tcl``) on the ECO'd assembly
+read the latest scan input of each instance at 778.7 ps (``u_bank_se``) to
+860.7 ps (``u_bank_ne``) at SS, and failed on all four. Every other budget
+holds in every context, with at least 106.4 ps to spare for setup and
+46.7 ps for hold. Flat timing times the scan inputs with their real arrivals
+and closes, as the table shows. If you time the bank on its own in ``func``,
+give its scan inputs the arrival of their context, up to 860.7 ps, in place
+of the budget.
 
 
 Power
@@ -219,7 +231,7 @@ own grid. Each level's sign-off checks its own share with 3 mW on each SRAM.
 =========  =======  ===================================
 Level      Share    Measured, ECO'd design
 =========  =======  ===================================
-bank       1.0%     0.82%
+bank       1.0%     0.82% on VDD, 0.78% on VSS
 top        2.0%     1.48% on VDD, 1.38% on VSS
 =========  =======  ===================================
 
@@ -274,8 +286,9 @@ The change is made as an ECO on the signed-off design:
 The new hash changes which set each page uses, and so the order of run words
 and which pages can spill. The Interface, section Page placement, gives both
 mixes, and the ``ID`` revision tells you which one a part carries: 0x01 before
-the ECO and 0x02 after it. Software that depends on the order of run words
-across sets must read the revision.
+the ECO, and 0x02 after it. The 900 MHz grade's revision 0x03 carries the new
+mix too (section 900 MHz grade). Software that depends on the order of run
+words across sets must read the revision.
 
 ``eco/README.rst`` lists the ECO's other targets. The ``[frozen]`` table of
 each ECO configuration names the frozen routed database it starts from and
@@ -292,8 +305,10 @@ Hand-off
 
 ``make handoff`` copies the views of both levels into ``build/handoff``, in one
 folder per design and level: ``frozen/dlc_bank``, ``frozen/dlc_top``,
-``eco/dlc_bank`` and ``eco/dlc_top``. It hands off both designs unless you
-name one, for example ``make handoff HANDOFF_DESIGNS=frozen``.
+``eco/dlc_bank``, ``eco/dlc_top``, ``900/dlc_bank`` and ``900/dlc_top``. It
+hands off all three designs, the frozen and ECO'd 800 MHz designs and the
+900 MHz grade, unless you name one, for example ``make handoff
+HANDOFF_DESIGNS=frozen``.
 
 ==========================  ====================================================
 File                        Content
@@ -318,8 +333,10 @@ reference pin of each input and output delay. The SDC reads no other file, and
 ``make handoff-figures`` runs the project's clock and flat timing scripts on
 the hand-off netlists and SPEF of the ECO'd design, derives each bank pin's
 clock arrival, and reads the bank's outline and pin map from its hand-off LEF,
-into ``build/handoff/figures_eco`` (``HANDOFF_FIGURES_DESIGN=frozen`` measures
-the frozen design). Its output gives the figures of these notes.
+into ``build/handoff/figures_eco``. ``HANDOFF_FIGURES_DESIGN=frozen`` measures
+the frozen design, and ``HANDOFF_FIGURES_DESIGN=900`` the 900 MHz grade at
+its own period, into ``build/handoff/figures_900``. These runs give the
+figures of these notes.
 
 The budgets and the run records are not copied. They are in the Plan and in
 ``runs/``.
@@ -367,14 +384,17 @@ views and the figures of these notes.
 =============
 
 Release 1.1 adds a 900 MHz grade of the block, ``dlc_top_900`` with its bank
-``dlc_bank_900``: the released design (``ID`` revision 0x02) with ``clk`` at
-1.111 ns. It is a drop-in for the 800 MHz block. Its outline, pins, pin
-layers, supply pins and bank and SRAM places are those above, and ``make
-check-dropin`` compares them. Everything else in these notes holds for it,
-with the figures of this section in place of those above.
+``dlc_bank_900``: the released design with ``clk`` at 1.111 ns. Its top is
+``ID`` revision 0x03 (``ID`` reads 0x444C_4303), which keeps revision 0x02's
+mix and adds ``FLAGS`` bit 6 (Interface, section Registers), and from
+release 1.3 on it is laid out from the revision 0x03 sources. The grade is a
+drop-in for the 800 MHz block. Its outline, pins, pin layers, supply pins and
+bank and SRAM places are those above, and ``make check-dropin`` compares
+them. Everything else in these notes holds for it, with the figures of this
+section in place of those above.
 
-Every figure in this section comes from run R18, the grade's sign-off in the
-development build, and from that build's hand-off views as ``make
+Every figure in this section comes from run R23, the release run of release
+1.3, and from that run's hand-off views of the grade as ``make
 handoff-figures HANDOFF_FIGURES_DESIGN=900`` measures them.
 
 Port budgets
@@ -392,40 +412,49 @@ Clock
 =========================================  ==========  ==========
 Figure                                     SS          FF
 =========================================  ==========  ==========
-Mean arrival of all 23,796 sinks           415.2 ps    237.6 ps
-Latest sink, late edge                     456.2 ps    265.2 ps
-Skew of all sinks                          18.0 ps     19.0 ps
-Mean arrival inside a bank, from its pin   195.1 ps    106.6 ps
-Latest bank sink from its pin, late edge   218.0 ps    122.2 ps
+Mean arrival of all 24,018 sinks           397.9 ps    233.2 ps
+Latest sink, late edge                     441.0 ps    260.7 ps
+Skew of all sinks                          19.3 ps     15.5 ps
+Mean arrival inside a bank, from its pin   198.0 ps    106.4 ps
+Latest bank sink from its pin, late edge   224.0 ps    121.5 ps
 =========================================  ==========  ==========
+
+The sinks include the spare flops, 38 in each bank and 68 at the top
+(section Spare cells and metal-only changes).
 
 =============  ============  ======================  ==========  ==========
 Instance       Orientation   Bank sinks, mean (SS)   Pin, SS     Pin, FF
 =============  ============  ======================  ==========  ==========
-``u_bank_sw``  R0            414.0 ps                218.9 ps    131.7 ps
-``u_bank_se``  MY            416.7 ps                221.6 ps    134.2 ps
-``u_bank_nw``  R0            415.7 ps                220.6 ps    133.3 ps
-``u_bank_ne``  MY            414.9 ps                219.8 ps    132.7 ps
+``u_bank_sw``  R0            398.6 ps                200.6 ps    129.4 ps
+``u_bank_se``  MY            399.5 ps                201.5 ps    130.3 ps
+``u_bank_nw``  R0            392.9 ps                194.9 ps    124.2 ps
+``u_bank_ne``  MY            393.5 ps                195.5 ps    124.8 ps
 =============  ============  ======================  ==========  ==========
 
-The grade's tree balances about 33 ps later than the 800 MHz one, and its
-four bank pins lie within 2.7 ps of each other. ``reg_clk`` reaches its 67
-flops by 77.0 ps at SS with 1.3 ps of skew.
+The grade's tree balances 13.9 ps earlier than the 800 MHz one at SS, and
+its north banks' pins are clocked 5.1 to 6.6 ps before its south banks' (4.6
+to 6.1 ps at FF). ``reg_clk`` reaches its 67 flops by 72.8 ps at SS with
+1.3 ps of skew.
 
 Bank port budgets
 -----------------
 
-The Plan, section Speed grade 900 MHz, derives the grade's bank budgets from
-the four placed contexts at 1.111 ns. ``make checks-900`` checks them against
-the final contexts.
+The Plan, section Bank port budget at 1.111 ns, derives the grade's bank
+budgets from the four placed contexts. ``make checks-900`` checks them
+against the final contexts.
 
 =========================  =======================  ========================
 Mode                       Input delay, max / min   Output delay, max / min
 =========================  =======================  ========================
-``func``                   450 / -25 ps             500 / -60 ps
-``func``, ``scan_in``      800 / -10 ps
+``func``                   500 / -25 ps             550 / -60 ps
+``func``, ``scan_in``      825 / -10 ps
 ``shift``                  4,000 / 0 ps             4,000 / 0 ps
 =========================  =======================  ========================
+
+Every context is within these budgets. The least margins at SS are 85.2 ps
+for an input (``u_bank_sw``), 75.4 ps for an output (``u_bank_ne``) and
+54.4 ps for a scan input (``u_bank_nw``), and at FF they are 47.7 ps, 58.1 ps
+and 21.8 ps against the hold budgets.
 
 On the hand-off views the worst slacks at the bank pins in ``func`` are as
 follows, setup at SS and hold at FF, with 5% OCV.
@@ -433,10 +462,10 @@ follows, setup at SS and hold at FF, with 5% OCV.
 =============  ==========  ==========  ===========  ==========
 Instance       In, setup   In, hold    Out, setup   Out, hold
 =============  ==========  ==========  ===========  ==========
-``u_bank_sw``  101.8 ps    51.7 ps     333.2 ps     107.2 ps
-``u_bank_se``  107.2 ps    48.8 ps     346.2 ps     94.3 ps
-``u_bank_nw``  75.9 ps     81.4 ps     315.5 ps     88.2 ps
-``u_bank_ne``  85.9 ps     71.5 ps     266.2 ps     87.0 ps
+``u_bank_sw``  115.6 ps    54.5 ps     381.5 ps     102.1 ps
+``u_bank_se``  101.3 ps    53.5 ps     334.7 ps     124.4 ps
+``u_bank_nw``  91.3 ps     78.9 ps     284.1 ps     90.3 ps
+``u_bank_ne``  102.5 ps    74.3 ps     247.3 ps     91.1 ps
 =============  ==========  ==========  ===========  ==========
 
 Power
@@ -444,17 +473,17 @@ Power
 
 Each SRAM is taken at 3.4 mW, the 800 MHz figure scaled with the clock.
 
-=========  =======  ===================================
+=========  =======  ==================================================
 Level      Share    Measured
-=========  =======  ===================================
+=========  =======  ==================================================
 bank       1.0%     0.92% on VDD, 0.88% on VSS
-top        2.0%     1.65% on VDD, 1.55% on VSS
-=========  =======  ===================================
+top        2.0%     1.66% on VDD, 1.55% on VSS
+=========  =======  ==================================================
 
 The top's analysis counts each bank with the power of the bank's own run,
-41.57 mW on ``test=workload`` at TT, and the whole block draws 214.9 mW in
-that run. The same bump map as at 800 MHz serves, since the grade's top grid
-and die are the same.
+41.59 mW on ``test=workload`` at TT, and the whole block draws 215.3 mW in
+that run. Both figures rest on the SRAMs' assumed power and are estimates. The same bump map
+as at 800 MHz serves, since the grade's top grid and die are the same.
 
 Hand-off
 --------
@@ -468,16 +497,18 @@ fails if they do not.
 Spare cells and metal-only changes
 ==================================
 
-Release 1.2 lays out the 900 MHz grade again with spare cells, so that a
-later change to it can be made in metal alone: the base layers of both
-levels stay, and only wires and vias change. The first such change is
-``ID`` revision 0x03, which adds ``FLAGS`` bit 6 (Interface, section
-Registers). The changed top is its own level, ``dlc_top_900_metal``, with
-``dlc_bank_900`` unchanged in all four places. The 800 MHz grade has no
-spares beyond the hash regions' own. Every figure in this section comes from
-run R21, the development build of release 1.2; run R22, its release run on a
-clean checkout, built the same final DEFs and gave the same sign-off
-figures.
+The 900 MHz grade has spare cells in both levels, so that a later change to
+it can be made in metal alone: the base layers of both levels stay, and only
+wires and vias change. Its top, revision 0x03, is synthesized and laid out
+from its sources, so no change has taken a spare yet and every island of
+both levels is free. The 800 MHz grade has no spares beyond the hash
+regions' own.
+
+Release 1.2 made revision 0x03 as a metal-only change of the revision 0x02
+top, the level ``dlc_top_900_metal``. A metal-only change fits only the
+layout that it was drawn for, and release 1.3 lays the grade's top out again
+from the mended RTL, so that level is no longer built. Its flow stays in the
+tree as a worked example (section Making a metal-only change).
 
 Spare inventory
 ---------------
@@ -492,35 +523,46 @@ Spare islands, gives their placement.
 =====================  ==================  ==================
 Spares                 ``dlc_bank_900``    ``dlc_top_900``
 =====================  ==================  ==================
-Islands                20                  34
-Spare flops            40                  68
-NAND2, NOR2, INV       40 each             68 each
-AOI22, OAI22, AO22,    20 each             34 each
+Islands                19                  34
+Spare cells            285                 510
+Spare flops            38                  68
+NAND2, NOR2, INV       38 each             68 each
+AOI22, OAI22, AO22,    19 each             34 each
 XOR2, BUFx2
-Share of logic cells   1.17%               1.32%
-Taken by revision      --                  2 flops, 6 INV,
-0x03                                       4 AOI22, 2 AO22
+Share of logic cells   1.14%               1.33%
 =====================  ==================  ==================
 
-The bank's hash regions keep their own spares (168 cells). The island cells
-are named ``spare_island_N_<kind>_<k>``, for example
-``spare_island_14_aoi22_0``, and the ties ``spare_island_N_high`` and
-``spare_island_N_low``. A spare is free while its inputs are on its island's
-ties.
+The share counts the spare cells against the level's logic cells after global
+placement (25,071 in the bank, 38,309 at the top). In the routed layouts every
+spare input other than the flops' clock and scan pins is on its island's ties,
+and no spare gate drives a load. The bank's hash regions keep their own spares
+(166 cells and their 12 tie cells). The island cells are named
+``spare_island_N_<kind>_<k>``, for example ``spare_island_14_aoi22_0``, and
+the ties ``spare_island_N_high`` and ``spare_island_N_low``. A spare is free
+while its inputs are on its island's ties.
 
-The top also keeps, under their names and on M2 to M4, the nets that a change
-to the tagger or the register block is likely to read: ``lane_page[0..3]``,
+The grade's sources keep, under their names, the nets that a change to the
+tagger or the register block is likely to read: ``lane_page[0..3]``,
 ``u_round_tag.lane_enabled[0..3]``, ``u_regs.flags_select``,
-``u_regs.flags_write`` and ``u_regs.read_value[31:0]``, with the outputs of
-the ``access_wdata`` registers and the whole core reset tree. Register
-outputs keep their names in any case. A register drives its complement
-(``QN``).
+``u_regs.flags_write`` and ``u_regs.read_value[31:0]``. The top's routing
+keeps them on M2 to M4, with the outputs of the ``access_wdata`` registers
+and the whole core reset tree. Register outputs keep their names in any
+case. A register drives its complement (``QN``). The routed top has every
+one of the named nets on M2 to M4 except ``u_regs.flags_select`` and bits 2
+and 13 of ``u_regs.read_value``. The placed netlist still has these three
+nets, but the netlists after clock tree synthesis and global routing no
+longer name them, so a change that reads them must find their logic in the
+routed netlist.
 
 Making a metal-only change
 --------------------------
 
-To change the grade's top in metal alone, you work through these steps. The
-file names are those of revision 0x03.
+The metal-only stage is not part of the current build. The Makefile does not
+include ``flow/metal.mk``, so of the targets below only ``make metal-src``
+and ``make metal-model-test`` exist, and the hand-off has no metal level.
+At commit 26ab721, release 1.2, the Makefile includes it, and the steps
+below are written for that commit, with the file names of revision 0x03.
+Work through the example in a checkout of that commit.
 
 #. Write the change into the Interface and the model first. Put the RTL and
    model change into a patch over the grade's sources (``eco/flag_eco.patch``)
@@ -557,35 +599,22 @@ file names are those of revision 0x03.
    the ``ID`` value that the project's checks expect (``CHECK_ID`` in
    ``flow/metal.mk``). ``make signoff-metal`` signs the level off beside
    ``make checks-metal``, after ``make signoff-900`` has signed off the bank.
-#. ``make handoff HANDOFF_DESIGNS=metal`` writes the changed top's views to
-   ``build/handoff/metal/dlc_top``.
+#. ``make handoff HANDOFF_DESIGNS=metal``, at that commit only, writes the
+   changed top's views to ``build/handoff/metal/dlc_top``.
 
-The next change starts from the level that the last one left. Spares that an
-earlier change took are no longer free, and the stage finds the others.
+At that commit the stage made revision 0x03 on release 1.2's top in about a
+minute (runs R21 and R22). It took 12 gates and 2 flops from six islands and
+changed 41 nets: 12 new nets, the ties of 11 islands, and 18 nets of the
+base. No cell was added, removed, resized or moved, the router left no
+violation, and only M2 to M4 and V1 to V3 changed.
 
-Revision 0x03
--------------
-
-The gate patch has 12 gates and 2 flops (Plan, section The metal-only change,
-revision 0x03). The stage took them from six islands: 17 and 16 by the
-tagger's lane selects, 10 and 9 between the tagger and the register block,
-14 by the flags, and 12 by the register port's read data. It changed 41 nets:
-12 new nets, the ties of 11 islands, and 18 nets of the base. These are the
-14 nets the patch reads (two of them in the reset tree), with the revision
-bits' two nets and the two spare flops' ``QN`` nets, which keep their scan
-chain. The router left no violation, and no other net's wires moved.
-
-=======================================  ===================  ===================
-Figure (run R21)                         ``dlc_top_900``      ``dlc_top_900_metal``
-=======================================  ===================  ===================
-Cells added, removed, resized, moved     --                   0, 0, 0, 0
-Nets rerouted (sign-off's frozen check)  --                   41
-Masks changed                            --                   M2, M3, M4, V1, V2,
-                                                              V3
-Setup at SS, sign-off                    +40.8 ps             +39.2 ps
-Hold at FF, sign-off                     +11.3 ps             +11.3 ps
-Flat setup at SS, functional             +32.4 ps             +33.4 ps
-Setup at SS, flow timing                 +37.5 ps             +37.5 ps
-Hold at FF, flow timing                  +11.3 ps             +11.3 ps
-Time of the stage                        --                   about 1 minute
-=======================================  ===================  ===================
+A change to the current top is drawn on its own routed layout, with patches
+over the revision 0x03 sources in ``build/metal/src``. The gate patch of
+release 1.2 does not fit the top laid out from the mended RTL. On the first
+such layout its reach check failed on three gates whose spares added more than
+40 um of wire over the least, and the current routed top lacks one of the nets
+that it reads by name, ``u_regs.flags_select``. Such a change needs the
+stage's make file included again and its level, patches and ``ID`` set for the
+new revision, and it has not been made on the current top. Each change starts
+from the level that the last one left. Spares that an earlier change took are
+no longer free, and the stage finds the others.
