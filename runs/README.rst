@@ -269,13 +269,22 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - as R16 and R21 (same final DEFs)
      - ``r22_release_1_2.rst``
+   * - R23
+     - every level of both grades, the tops laid out again
+     - release 1.3 signed off, one clean checkout (commits be0c2dc and 958469f, one build), every level with ``--release``
+     - 800 MHz top +71.4, flat +55.6; grade top +50.0, flat +47.2; banks as R16 and R21
+     - 0
+     - 800 MHz top +16.8, flat +16.6 (ECO'd +14.5); grade top +13.9, flat +12.9; banks as R16 and R21
+     - 0
+     - 0
+     - 10,354 bank outline, 66,451 top die
+     - ``r23_release_1_3.rst``
 
 Pictures
 --------
 
 Drawn by ``make run-pictures`` and ``make run-picture-eco`` from the routed
-databases of run R14 (the bank's pictures are unchanged since R11). The ECO'd
-top's picture drawn from run R15 is the same file, byte for byte.
+databases of run R23 (the bank's pictures are unchanged since R11).
 
 .. image:: img/dlc_bank_final.png
    :width: 300
@@ -293,13 +302,13 @@ top's picture drawn from run R15 is the same file, byte for byte.
    :width: 600
    :alt: routed ECO'd top
 
-The 900 MHz grade's routed levels of run R18, drawn by ``make
-run-picture-900``:
+The 900 MHz grade's routed levels, drawn by ``make run-picture-900``: the
+bank of run R21 (the same file in R23) and the top of run R23:
 
-.. image:: img/dlc_bank_900_r18_final.png
+.. image:: img/dlc_bank_900_r21_final.png
    :width: 300
-   :alt: routed dlc_bank_900, run R18
+   :alt: routed dlc_bank_900, runs R21 and R23
 
-.. image:: img/dlc_top_900_r18_final.png
+.. image:: img/dlc_top_900_r23_final.png
    :width: 600
-   :alt: routed dlc_top_900, run R18
+   :alt: routed dlc_top_900, run R23
