@@ -627,7 +627,7 @@ is ignored. Bits not listed read as zero and are ignored on write.
      - 0x444C_43\ *rr*
      - [31:8] 0x444C43. [7:0] revision *rr*, 0x01 before the hash ECO and
        0x02 after it. Revision 0x03, read as 0x444C_4303, is the 900 MHz
-       part after its metal-only ECO. It carries revision 0x02's mix and adds
+       part. It carries revision 0x02's mix and adds
        ``FLAGS`` bit 6. The revision names the set-index mix (section Page
        placement).
    * - 0x01
