@@ -26,55 +26,91 @@ GRADES = {
     "900": ("designs/dlc_top_900.json", "build/metal/src/", 1.111),
 }
 
-# Cases: name, new distinct regions per cycle, repeat records per cycle, and
-# how the new regions are spread: 4 goes round the four bitmap SRAMs in turn,
-# 1 keeps to one SRAM, 0 draws regions at random. Hits fill the other ports.
+# Cases: name, new distinct regions per cycle, repeat records per cycle, how
+# the new regions are spread over the bitmap SRAMs, how the spilling pages fall
+# on the banks, and the hits per cycle sent to the loaded bank. SRAMs: 4 goes
+# round the four in turn, 2 alternates between two, 1 keeps to one, 0 draws
+# regions at random. Banks: turn puts the new regions round the four banks in
+# turn, frame leaves every bank to the frame, distinct puts the spilling pages
+# of each cycle in distinct banks drawn at random. The one, split and most
+# modes load one bank: one with every spilling page, split with the new
+# regions, most with three new regions in four, and split and most send each
+# repeat of a cycle to a different one of the other three banks. Their hits go
+# to the other three banks, except for the given rate in the loaded bank.
 # A to E are the named cases, N the rates above two in turn, F the random
-# regions, and R and G the repeats at other new-region rates, in turn and at
-# random.
+# regions, R and G the repeats at other new-region rates, in turn and at
+# random, P the new regions in two SRAMs, H and M the loaded bank, and Z hits
+# alone in one bank. A suffix names a bank mode other than the default (s for
+# split), and _h the loaded bank's hits.
 CASES = [
-    ("A", 2.0, 0.0, 4),
-    ("B0.5", 0.5, 2.0, 4),
-    ("B1.0", 1.0, 2.0, 4),
-    ("B1.5", 1.5, 2.0, 4),
-    ("C1.0", 1.0, 0.0, 4),
-    ("C1.5", 1.5, 0.0, 4),
-    ("C1.8", 1.8, 0.0, 4),
-    ("D", 0.05, 3.95, 4),
-    ("E0.25", 0.25, 0.0, 1),
-    ("E0.5", 0.5, 0.0, 1),
-    ("E1.0", 1.0, 0.0, 1),
-    ("E2.0", 2.0, 0.0, 1),
-    ("N2.1", 2.1, 0.0, 4),
-    ("N2.2", 2.2, 0.0, 4),
-    ("N2.5", 2.5, 0.0, 4),
-    ("F1.0", 1.0, 0.0, 0),
-    ("F1.2", 1.2, 0.0, 0),
-    ("F1.5", 1.5, 0.0, 0),
-    ("F1.6", 1.6, 0.0, 0),
-    ("F1.7", 1.7, 0.0, 0),
-    ("F1.8", 1.8, 0.0, 0),
-    ("F2.0", 2.0, 0.0, 0),
-    ("R0.5+3.5", 0.5, 3.5, 4),
-    ("R1.0+1", 1.0, 1.0, 4),
-    ("R1.0+3", 1.0, 3.0, 4),
-    ("R1.5+1", 1.5, 1.0, 4),
-    ("R1.5+2.5", 1.5, 2.5, 4),
-    ("R1.8+1", 1.8, 1.0, 4),
-    ("R1.8+2.2", 1.8, 2.2, 4),
-    ("R2.0+1", 2.0, 1.0, 4),
-    ("R2.0+2", 2.0, 2.0, 4),
-    ("G0.5+1", 0.5, 1.0, 0),
-    ("G0.5+2", 0.5, 2.0, 0),
-    ("G0.5+3.5", 0.5, 3.5, 0),
-    ("G1.0+1", 1.0, 1.0, 0),
-    ("G1.0+2", 1.0, 2.0, 0),
-    ("G1.0+3", 1.0, 3.0, 0),
-    ("G1.5+1", 1.5, 1.0, 0),
-    ("G1.5+2.5", 1.5, 2.5, 0),
+    ("A", 2.0, 0.0, 4, "turn", 0.0),
+    ("B0.5", 0.5, 2.0, 4, "turn", 0.0),
+    ("B1.0", 1.0, 2.0, 4, "turn", 0.0),
+    ("B1.5", 1.5, 2.0, 4, "turn", 0.0),
+    ("C1.0", 1.0, 0.0, 4, "turn", 0.0),
+    ("C1.5", 1.5, 0.0, 4, "turn", 0.0),
+    ("C1.8", 1.8, 0.0, 4, "turn", 0.0),
+    ("D", 0.05, 3.95, 4, "turn", 0.0),
+    ("E0.25", 0.25, 0.0, 1, "turn", 0.0),
+    ("E0.5", 0.5, 0.0, 1, "turn", 0.0),
+    ("E1.0", 1.0, 0.0, 1, "turn", 0.0),
+    ("E2.0", 2.0, 0.0, 1, "turn", 0.0),
+    ("N2.1", 2.1, 0.0, 4, "turn", 0.0),
+    ("N2.2", 2.2, 0.0, 4, "turn", 0.0),
+    ("N2.5", 2.5, 0.0, 4, "turn", 0.0),
+    ("F1.0", 1.0, 0.0, 0, "frame", 0.0),
+    ("F1.2", 1.2, 0.0, 0, "frame", 0.0),
+    ("F1.5", 1.5, 0.0, 0, "frame", 0.0),
+    ("F1.6", 1.6, 0.0, 0, "frame", 0.0),
+    ("F1.7", 1.7, 0.0, 0, "frame", 0.0),
+    ("F1.8", 1.8, 0.0, 0, "frame", 0.0),
+    ("F2.0", 2.0, 0.0, 0, "frame", 0.0),
+    ("R0.5+3.5", 0.5, 3.5, 4, "turn", 0.0),
+    ("R1.0+1", 1.0, 1.0, 4, "turn", 0.0),
+    ("R1.0+3", 1.0, 3.0, 4, "turn", 0.0),
+    ("R1.5+1", 1.5, 1.0, 4, "turn", 0.0),
+    ("R1.5+2.5", 1.5, 2.5, 4, "turn", 0.0),
+    ("R1.8+1", 1.8, 1.0, 4, "turn", 0.0),
+    ("R1.8+2.2", 1.8, 2.2, 4, "turn", 0.0),
+    ("R2.0+1", 2.0, 1.0, 4, "turn", 0.0),
+    ("R2.0+2", 2.0, 2.0, 4, "turn", 0.0),
+    ("G0.5+1", 0.5, 1.0, 0, "frame", 0.0),
+    ("G0.5+2", 0.5, 2.0, 0, "frame", 0.0),
+    ("G0.5+3.5", 0.5, 3.5, 0, "frame", 0.0),
+    ("G1.0+1", 1.0, 1.0, 0, "frame", 0.0),
+    ("G1.0+2", 1.0, 2.0, 0, "frame", 0.0),
+    ("G1.0+3", 1.0, 3.0, 0, "frame", 0.0),
+    ("G1.5+1", 1.5, 1.0, 0, "frame", 0.0),
+    ("G1.5+2.5", 1.5, 2.5, 0, "frame", 0.0),
+    ("A-frame", 2.0, 0.0, 4, "frame", 0.0),
+    ("A-distinct", 2.0, 0.0, 4, "distinct", 0.0),
+    ("C1.7-frame", 1.7, 0.0, 4, "frame", 0.0),
+    ("C1.8-frame", 1.8, 0.0, 4, "frame", 0.0),
+    ("C1.0-frame", 1.0, 0.0, 4, "frame", 0.0),
+    ("B1.0-frame", 1.0, 2.0, 4, "frame", 0.0),
+    ("B1.0-distinct", 1.0, 2.0, 4, "distinct", 0.0),
+    ("E0.5-frame", 0.5, 0.0, 1, "frame", 0.0),
+    ("E0.5+2", 0.5, 2.0, 1, "turn", 0.0),
+    ("E0.5+2-frame", 0.5, 2.0, 1, "frame", 0.0),
+    ("P0.5+2-frame", 0.5, 2.0, 2, "frame", 0.0),
+    ("P1.0", 1.0, 0.0, 2, "turn", 0.0),
+    ("P1.0-frame", 1.0, 0.0, 2, "frame", 0.0),
+    ("P1.0+2-frame", 1.0, 2.0, 2, "frame", 0.0),
+    ("H1.0", 1.0, 0.0, 4, "one", 0.0),
+    ("H0.5+0.5", 0.5, 0.5, 4, "one", 0.0),
+    ("H0.5+1", 0.5, 1.0, 4, "one", 0.0),
+    ("H1.0+2s", 1.0, 2.0, 4, "split", 0.0),
+    ("H1.0+2s_h0.25", 1.0, 2.0, 4, "split", 0.25),
+    ("H0.75+2s_h0.75", 0.75, 2.0, 4, "split", 0.75),
+    ("H0.75_h0.75", 0.75, 0.0, 4, "one", 0.75),
+    ("H0.75_h1.0", 0.75, 0.0, 4, "one", 1.0),
+    ("M1.0+2_h0.75", 1.0, 2.0, 4, "most", 0.75),
+    ("E0.5+0.25_h0.75", 0.5, 0.25, 1, "one", 0.75),
+    ("Z_h1.5", 0.0, 0.0, 4, "one", 1.5),
+    ("Z_h2.0", 0.0, 0.0, 4, "one", 2.0),
 ]
-SPREAD_NAMES = {4: "turn", 1: "one", 0: "random"}
-SEEDS = [1, 2, 3]
+SPREAD_NAMES = {4: "turn", 2: "two", 1: "one", 0: "random"}
+SEEDS = list(range(1, 17))
 RATE_LINE = re.compile(r"^RATE (.*)$")
 
 
@@ -108,15 +144,17 @@ def parse_fields(text):
     return dict(item.split("=", 1) for item in text.split())
 
 
-def run_case(grade, files, folder, case, seed, timeout, bad):
+def run_case(grade, files, folder, case, seed, timeout, bad, cycles):
     # run one case and seed, and return its figures or the reason it failed
-    name, new, repeats, srams = case
+    name, new, repeats, srams, banks, bank_hits = case
     period = GRADES[grade][2]
     label = f"{grade}_{name}_seed{seed}" + (f"_bad_{bad}" if bad else "")
     log = os.path.join(folder, label + ".log")
     command = shlex.split(os.environ["SIM"]) + ["-f", files, "--top", BENCH_TOP, "--timescale", "1ns/1ps",
                                                 f"+case={name}", f"+seed={seed}", f"+new={new}",
-                                                f"+repeats={repeats}", f"+srams={srams}", f"+period_ns={period}"]
+                                                f"+repeats={repeats}", f"+srams={srams}", f"+banks={banks}", f"+bank_hits={bank_hits}",
+                                                f"+cycles={cycles}",
+                                                f"+period_ns={period}"]
     if bad:
         command.append(f"+bad={bad}")
     started = time.time()
@@ -152,23 +190,31 @@ def span(values):
     return f"{low}" if low == high else f"{low}-{high}"
 
 
+def bank_share(figure):
+    # the busiest bank's share of the window's spilling pages, in percent
+    counts = [int(count) for count in figure["bank_spills"].split(",")]
+    return round(100 * max(counts) / sum(counts)) if sum(counts) else 0
+
+
 def summary_table(results, grades, cases):
     # one row per grade and case, seeds as min-max
-    header = (f"{'grade':<6}{'case':<10}{'new/cyc':>8}{'rep/cyc':>8}{'srams':>8}{'limit':>8}"
-              f"{'ready_low':>11}{'first_low':>11}{'longest':>9}{'rec/kcyc':>11}{'lost':>6}  ing_ready")
+    header = (f"{'grade':<6}{'case':<16}{'new/cyc':>8}{'rep/cyc':>8}{'srams':>8}{'banks':>11}{'limit':>8}"
+              f"{'ready_low':>11}{'first_low':>11}{'longest':>9}{'rec/kcyc':>11}{'bank%':>8}{'lost':>6}  ing_ready")
     rows = [header, "-" * (len(header) + 20)]
     for grade in grades:
         for case in cases:
-            name, new, repeats, srams = case
+            name, new, repeats, srams, banks, bank_hits = case
+            placement = f"{banks}+{bank_hits:.2f}" if bank_hits else banks
             figures = [results.get((grade, name, seed)) for seed in SEEDS]
             if any(figure is None for figure in figures):
-                rows.append(f"{grade:<6}{name:<10}  FAIL: a run of this case gave no figures")
+                rows.append(f"{grade:<6}{name:<16}  FAIL: a run of this case gave no figures")
                 continue
             low = [int(figure["ready_low"]) for figure in figures]
             first = [int(figure["first_low"]) for figure in figures if int(figure["first_low"]) >= 0]
             longest = [int(figure["longest_low"]) for figure in figures]
             rate = [int(figure["records_per_kcycle"]) for figure in figures]
             lost = [int(figure["lost"]) for figure in figures]
+            busiest = [bank_share(figure) for figure in figures]
             limit = "within" if new <= SPEC_LIMIT else "above"
             if max(low) == 0:
                 state = "stays high"
@@ -176,9 +222,9 @@ def summary_table(results, grades, cases):
                 state = "falls"
             else:
                 state = f"falls in {sum(1 for value in low if value)} of {len(low)} seeds"
-            rows.append(f"{grade:<6}{name:<10}{new:>8.2f}{repeats:>8.2f}{SPREAD_NAMES[srams]:>8}{limit:>8}"
+            rows.append(f"{grade:<6}{name:<16}{new:>8.2f}{repeats:>8.2f}{SPREAD_NAMES[srams]:>8}{placement:>11}{limit:>8}"
                         f"{span(low):>11}{(span(first) if first else '-'):>11}{span(longest):>9}{span(rate):>11}"
-                        f"{span(lost):>6}  {state}")
+                        f"{span(busiest):>8}{span(lost):>6}  {state}")
         rows.append("")
     return rows
 
@@ -190,13 +236,14 @@ def main():
     parser.add_argument("--only", action="append", default=[], help="run only these cases")
     parser.add_argument("--jobs", type=int, default=4, help="simulator runs at a time")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    parser.add_argument("--cycles", type=int, default=6000, help="cycles of the measured window")
     parser.add_argument("--bad", choices=["count", "region"],
                         help="run the first case and seed with a bad input, which must fail its loss check")
     arguments = parser.parse_args()
     if not os.environ.get("SIM"):
         raise CheckError("no simulator command in SIM")
-    if arguments.jobs < 1 or arguments.jobs > 4:
-        raise CheckError("--jobs must lie between 1 and 4")
+    if arguments.jobs < 1 or arguments.jobs > 8:
+        raise CheckError("--jobs must lie between 1 and 8")
     grades = arguments.grade or sorted(GRADES)
     cases = [case for case in CASES if not arguments.only or case[0] in arguments.only]
     if not cases:
@@ -212,7 +259,7 @@ def main():
     if arguments.bad:
         grade = grades[0]
         label, fields, reason, seconds = run_case(grade, files[grade], os.path.join(arguments.out, grade), cases[0],
-                                                  SEEDS[0], arguments.timeout, arguments.bad)
+                                                  SEEDS[0], arguments.timeout, arguments.bad, arguments.cycles)
         if reason is None:
             progress(f"{label}: the bad input {arguments.bad} passed, so the loss check is blind to it")
             print("spill-rate: FAIL")
@@ -231,7 +278,8 @@ def main():
     started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {pool.submit(run_case, grade, files[grade], os.path.join(arguments.out, grade), case, seed,
-                               arguments.timeout, None): (grade, case, seed) for grade, case, seed in jobs}
+                               arguments.timeout, None, arguments.cycles): (grade, case, seed)
+                   for grade, case, seed in jobs}
         for future in concurrent.futures.as_completed(futures):
             grade, case, seed = futures[future]
             label, fields, reason, seconds = future.result()
@@ -244,14 +292,19 @@ def main():
                 progress(f"{label}: FAIL in {seconds:.1f} s: {reason}")
 
     # write the summary
-    rows = [f"spill rate of commit {describe()}, seeds {', '.join(str(seed) for seed in SEEDS)} as min-max", ""]
+    rows = [f"spill rate of commit {describe()}, {arguments.cycles:,}-cycle window, seeds {SEEDS[0]} to {SEEDS[-1]}"
+            " as min-max", ""]
     rows += summary_table(results, grades, cases)
     rows += [f"{len(jobs)} runs in {time.time() - started:.0f} s, {arguments.jobs} at a time.",
-             "ready_low: cycles of the 1,500-cycle window with ing_ready low while every port offered a record",
+             "ready_low: cycles of the window with ing_ready low while every port offered a record",
              "(the four ports' ready bits were equal in every cycle). first_low: the window cycle of the first.",
-             "longest: the longest run of low cycles. limit: new distinct regions per cycle against the",
-             "specification's spill limit of two. srams: new regions round the four SRAMs in turn, all in one",
-             "SRAM, or at random. lost: accepted page records in no run word and under no region word."]
+             "longest: the longest run of low cycles. bank%: the busiest bank's share of the window's spilling",
+             "pages. limit: new distinct regions per cycle against the specification's spill limit of two.",
+             "srams: new regions round the four SRAMs in turn, alternating between two, all in one SRAM, or at",
+             "random. banks: new regions round the banks in turn, every bank as the frame gives, each cycle's",
+             "spilling pages in distinct banks, or one loaded bank (one, split, most, with +N hits per cycle in",
+             "it, see the case list in spill_rate.py). lost: accepted page records in no run word and under no",
+             "region word."]
     path = os.path.join(arguments.out, "summary.txt")
     with open(path, "w") as handle:
         handle.write("\n".join(rows) + "\n")

@@ -35,6 +35,10 @@ module dlc_spill_rate_tb;
   int new_milli = 0;
   int repeat_milli = 0;
   int sram_count = 4;
+  // bank modes: turn, frame, distinct, one, split, most
+  string bank_mode = "";
+  real bank_hit_rate = 0.0;
+  int bank_hit_milli = 0;
 
   // ports
   logic clk = 1'b0;
@@ -125,8 +129,14 @@ module dlc_spill_rate_tb;
     void'($value$plusargs("repeats=%f", repeat_rate));
     void'($value$plusargs("cycles=%d", window_cycles));
     void'($value$plusargs("srams=%d", sram_count));
+    void'($value$plusargs("banks=%s", bank_mode));
+    void'($value$plusargs("bank_hits=%f", bank_hit_rate));
+    if (bank_mode == "") begin
+      bank_mode = sram_count == 0 ? "frame" : "turn";
+    end
     new_milli = int'(new_rate * 1000.0);
     repeat_milli = int'(repeat_rate * 1000.0);
+    bank_hit_milli = int'(bank_hit_rate * 1000.0);
     random_state = random_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
     repeat (4) begin
       void'(random64());
@@ -260,7 +270,8 @@ module dlc_spill_rate_tb;
 
   // Region bits 14:7 pick the word, 6:5 the SRAM and 4:0 the bit, as the
   // bitmap splits them. A word comes round again only after 1,024 new regions,
-  // or 256 in one SRAM, so no two new regions of a run meet in a pending write.
+  // 512 in two SRAMs or 256 in one, so no two new regions of a run meet in a
+  // pending write.
   // With an SRAM count of 0 the regions are drawn at random, never twice, and
   // may share a word.
   bit used_region [logic [14:0]];
@@ -283,6 +294,10 @@ module dlc_spill_rate_tb;
       sram = single_sram;
       address = (address_offset + new_count) % 256;
       bit_index = (bit_offset + new_count / 256) % 32;
+    end else if (sram_count == 2) begin
+      sram = (single_sram + 2 * (new_count % 2)) % 4;
+      address = (address_offset + new_count / 2) % 256;
+      bit_index = (bit_offset + new_count / 512) % 32;
     end else begin
       sram = new_count % 4;
       address = (address_offset + new_count / 4) % 256;
@@ -318,6 +333,7 @@ module dlc_spill_rate_tb;
   int window_new = 0;
   int window_repeats = 0;
   int window_hits = 0;
+  int window_bank_spills [4] = '{0, 0, 0, 0};
   logic markers_done = 1'b0;
   logic core_up = 1'b0;
 
@@ -360,6 +376,10 @@ module dlc_spill_rate_tb;
     logic [14:0] earlier [$];
     logic [14:0] region;
     logic [39:0] frame;
+    int banks [4];
+    int spill_index;
+    int bank_hits_here;
+    logic one_bank;
 
     // Round new regions up and repeats down, so that rates that add up to four
     // fill every slot exactly.
@@ -381,6 +401,34 @@ module dlc_spill_rate_tb;
       kinds[other] = swap;
     end
 
+    // The one, split and most modes load one bank, bank_offset, with spills
+    // and send it only the hits that bank_hits asks for.
+    one_bank = bank_mode == "one" || bank_mode == "split" || bank_mode == "most";
+    bank_hits_here = (((window_slot + 1) * bank_hit_milli) / 1000) - ((window_slot * bank_hit_milli) / 1000);
+    if (bank_hits_here > 4 - new_here - repeat_here) begin
+      fail($sformatf("slot %0d has %0d hit lanes for %0d hits in one bank", window_slot, 4 - new_here - repeat_here,
+                     bank_hits_here));
+    end
+
+    // Draw distinct banks for the slot's spilling pages. The split and most
+    // modes keep bank_offset for the new regions and shuffle only the other
+    // three, one to each repeat.
+    spill_index = (bank_mode == "split" || bank_mode == "most") ? 1 : 0;
+    if (spill_index == 1 && repeat_here > 3) begin
+      fail($sformatf("slot %0d has %0d repeats, more than the three other banks", window_slot, repeat_here));
+    end
+    if (bank_mode == "distinct" || spill_index == 1) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        banks[bank] = (bank_offset + bank) % 4;
+      end
+      for (int bank = 3; bank > spill_index; bank--) begin
+        other = spill_index + random_below(bank - spill_index + 1);
+        swap = banks[bank];
+        banks[bank] = banks[other];
+        banks[other] = swap;
+      end
+    end
+
     earlier = recent;
     offer_new = 4'b0000;
     for (int lane = 0; lane < 4; lane++) begin
@@ -391,8 +439,15 @@ module dlc_spill_rate_tb;
         KIND_NEW: begin
           region = next_new_region();
           frame = page_in_region(region);
-          if (sram_count != 0) begin
+          if (bank_mode == "turn") begin
             frame = with_bank(frame, 2'((new_count + bank_offset) % 4));
+          end else if (bank_mode == "one" || bank_mode == "split") begin
+            frame = with_bank(frame, 2'(bank_offset));
+          end else if (bank_mode == "most") begin
+            frame = with_bank(frame, 2'(new_count % 4 != 0 ? bank_offset : bank_offset + 1 + (new_count / 4) % 3));
+          end else if (bank_mode == "distinct") begin
+            frame = with_bank(frame, 2'(banks[spill_index % 4]));
+            spill_index = spill_index + 1;
           end
           recent.push_back(region);
           if (recent.size() > RECENT_REGIONS) begin
@@ -402,9 +457,21 @@ module dlc_spill_rate_tb;
         end
         KIND_REPEAT: begin
           frame = page_in_region(earlier[random_below(earlier.size())]);
+          if (bank_mode == "one") begin
+            frame = with_bank(frame, 2'(bank_offset));
+          end else if (bank_mode != "turn" && bank_mode != "frame") begin
+            frame = with_bank(frame, 2'(banks[spill_index % 4]));
+            spill_index = spill_index + 1;
+          end
         end
         default: begin
           frame = {group_base[random_below(GROUPS)], 4'(random_below(16))};
+          if (one_bank && bank_hits_here > 0) begin
+            frame = with_bank(frame, 2'(bank_offset));
+            bank_hits_here = bank_hits_here - 1;
+          end else if (one_bank) begin
+            frame = with_bank(frame, 2'((bank_offset + 1 + random_below(3)) % 4));
+          end
         end
       endcase
       offer_record[64*lane +: 64] = take_page(lane, frame);
@@ -444,6 +511,9 @@ module dlc_spill_rate_tb;
         end
         if (phase == PHASE_WINDOW) begin
           window_accepted = window_accepted + 1;
+          if (!table_page.exists(frame)) begin
+            window_bank_spills[bank_of(frame)] = window_bank_spills[bank_of(frame)] + 1;
+          end
           if (offer_new[lane]) begin
             window_new = window_new + 1;
           end else if (table_page.exists(frame)) begin
@@ -732,9 +802,16 @@ module dlc_spill_rate_tb;
     int waited;
     wait (settings_read);
     if (new_milli + repeat_milli > 4000 || new_milli < 0 || repeat_milli < 0 || window_cycles < 1
-        || (sram_count != 0 && sram_count != 1 && sram_count != 4)) begin
+        || (sram_count != 0 && sram_count != 1 && sram_count != 2 && sram_count != 4)) begin
       fail($sformatf("case settings out of range: new %0.3f repeats %0.3f srams %0d cycles %0d", new_rate, repeat_rate,
                      sram_count, window_cycles));
+    end
+    if (bank_mode != "turn" && bank_mode != "frame" && bank_mode != "distinct" && bank_mode != "one"
+        && bank_mode != "split" && bank_mode != "most") begin
+      fail($sformatf("unknown bank mode %s", bank_mode));
+    end
+    if (bank_hit_milli < 0 || (bank_hit_milli > 0 && bank_mode != "one" && bank_mode != "split" && bank_mode != "most")) begin
+      fail($sformatf("bank hits %0.3f need the one, split or most bank mode", bank_hit_rate));
     end
     if (bad_input != "" && bad_input != "count" && bad_input != "region") begin
       fail($sformatf("unknown bad input %s", bad_input));
@@ -771,8 +848,8 @@ module dlc_spill_rate_tb;
     for (int source = 0; source < 16; source++) begin
       reg_write32(ADDR_CUT + 8'(source), 32'h0);
     end
-    note($sformatf("ID %h, new %0.3f, repeats %0.3f, SRAMs %0d, period %0.3f ns", revision, new_rate, repeat_rate,
-                   sram_count, period_ns));
+    note($sformatf("ID %h, new %0.3f, repeats %0.3f, SRAMs %0d, banks %s, period %0.3f ns", revision, new_rate,
+                   repeat_rate, sram_count, bank_mode, period_ns));
 
     // fill every set of every bank
     phase = PHASE_FILL;
@@ -832,10 +909,12 @@ module dlc_spill_rate_tb;
     if (window_accepted != 4 * (window_cycles - ready_low)) begin
       fail($sformatf("%0d records taken in the window, expected %0d", window_accepted, 4 * (window_cycles - ready_low)));
     end
-    $display("RATE case=%s seed=%0d period_ns=%0.3f revision=%02h new=%0.3f repeats=%0.3f srams=%0d cycles=%0d ready_low=%0d ready_low_ports=%0d,%0d,%0d,%0d first_low=%0d longest_low=%0d accepted=%0d new_regions=%0d repeat_records=%0d hit_records=%0d records_per_kcycle=%0d lost=%0d extra=%0d errors=%0d",
-             case_name, seed, period_ns, revision[7:0], new_rate, repeat_rate, sram_count, window_cycles, ready_low,
+    $display("RATE case=%s seed=%0d period_ns=%0.3f revision=%02h new=%0.3f repeats=%0.3f srams=%0d banks=%s bank_hits=%0.3f cycles=%0d ready_low=%0d ready_low_ports=%0d,%0d,%0d,%0d first_low=%0d longest_low=%0d accepted=%0d new_regions=%0d repeat_records=%0d hit_records=%0d bank_spills=%0d,%0d,%0d,%0d records_per_kcycle=%0d lost=%0d extra=%0d errors=%0d",
+             case_name, seed, period_ns, revision[7:0], new_rate, repeat_rate, sram_count, bank_mode, bank_hit_rate, window_cycles,
+             ready_low,
              ready_low_port[0], ready_low_port[1], ready_low_port[2], ready_low_port[3], first_low, longest_low,
-             window_accepted, window_new, window_repeats, window_hits, (window_accepted * 1000) / window_cycles, lost,
+             window_accepted, window_new, window_repeats, window_hits, window_bank_spills[0], window_bank_spills[1],
+             window_bank_spills[2], window_bank_spills[3], (window_accepted * 1000) / window_cycles, lost,
              extra, error_count);
     if (error_count == 0) begin
       $display("SPILL RATE PASS: case %s seed %0d, every accepted record is in the output and counted", case_name, seed);
