@@ -279,6 +279,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      - 0
      - 10,354 bank outline, 66,451 top die
      - ``r23_release_1_3.rst``
+   * - R24
+     - dlc_top, both grades
+     - spill rate measurement, 65 cases, 16 seeds, 6,000 cycles
+     - 2.0 new regions per cycle in turn: 0 cycles low in 31 of 32 runs with the banks in turn, 916 to 1,063 with the banks as the frames give
+     -
+     -
+     -
+     -
+     -
+     - ``r24_spill_rate.rst``
 
 Pictures
 --------
