@@ -887,15 +887,20 @@ as ``FIGURE records_per_kcycle``:
   ``list_ready`` high.
 
 The region bitmap takes at most two distinct spilled regions per cycle, the
-specification's spill limit, and it sustains that rate only where new regions
-go round its four SRAMs in turn. Each SRAM, selected by region bits 6:5,
-takes a new region every second cycle. Full rate is promised under the
-sustained workload above, and under spill traffic of at most one new distinct
-region per cycle, no more than one in two cycles in the same SRAM, with at
-most two repeats of recent regions per cycle. Beyond that, spills wait in the
-banks, lookups are held, ``ing_ready`` can fall and throughput drops. No
-record is lost. The filters drop repeats of recent regions before the bitmap,
-but repeats travel the same spill paths as new regions, so above one new
-region per cycle they cost throughput too: with 1.5 new regions spread at
-random and one repeat per cycle, ``ing_ready`` was low in up to a fifth of the
-cycles. The README lists the measured cases.
+specification's spill limit. That is the full rate of its four SRAMs, selected
+by region bits 6:5, each of which takes a new region every second cycle, so
+full rate at the ingest ports is not promised at the limit itself. Two new
+regions per cycle that go round the SRAMs in turn keep ``ing_ready`` high only
+where their pages also go round the four banks in turn, and even then not in
+every measured run. Each bank passes at most one spill per cycle to the
+bitmap, and a spilling record is a lookup of its bank's table like any other.
+Full rate is promised under the sustained workload above, and under spill
+traffic of at most two repeats of recent regions per cycle with either at most
+one new distinct region per cycle going round the four SRAMs in turn or at
+most one new distinct region in two cycles in any SRAM, as long as no bank
+takes more than three spilling records, repeats included, or more than six
+records in all, in any four cycles. Beyond that, spills wait in the banks,
+lookups are held, ``ing_ready`` can fall and throughput drops. No record is
+lost. The filters drop repeats of recent regions before the bitmap, but
+repeats travel the same spill paths as new regions, so they cost throughput
+too where new regions come fast. The README lists the measured cases.

@@ -198,13 +198,17 @@ index. Spills to one word are combined into one read-modify-write, which is
 ordered with the region walk's clear of the same word. The walk takes at least
 one SRAM slot in eight while spills arrive, so spills that keep one SRAM busy
 can hold each of its walk words for up to seven cycles, which the drain time of
-the Interface allows for. The bitmap sustains two distinct regions per cycle
-where new regions go round its four SRAMs in turn and none repeats. Where new
-regions fall on the SRAMs at random, ``ing_ready`` starts to fall at a lower
-rate of new regions, and repeats of recent regions cost throughput where new
-regions come fast (see the README's weaknesses, run R23). Spills to distinct
-words of one SRAM are taken at one every two cycles, the length of a
-read-modify-write.
+the Interface allows for. Spills to distinct words of one SRAM are taken at one
+every two cycles, the length of a read-modify-write. Two distinct regions per
+cycle that go round the four SRAMs in turn are therefore the bitmap's full
+rate, and they leave no margin: a cycle in which a new region reaches its SRAM
+late costs a slot that is never made up. The bitmap keeps up with that rate
+only where the new regions' pages go round the four banks in turn as well, and
+even then ``ing_ready`` fell in one of 32 measured runs. With the banks as the
+frames give, it falls at two new regions per cycle in turn and in most runs at
+1.8, but not at 1.7. Where new regions fall on the SRAMs at random it starts to
+fall at 1.5, and repeats of recent regions and spills crowded into one bank
+cost throughput too (see the README's weaknesses, run R24).
 
 
 Bank ports
