@@ -42,7 +42,7 @@ GRADES = {
 # random, P the new regions in two SRAMs, H and M the loaded bank, and Z hits
 # alone in one bank. A suffix names a bank mode other than the default (s for
 # split), and _h the loaded bank's hits.
-CASES = [
+BASE_CASES = [
     ("A", 2.0, 0.0, 4, "turn", 0.0),
     ("B0.5", 0.5, 2.0, 4, "turn", 0.0),
     ("B1.0", 1.0, 2.0, 4, "turn", 0.0),
@@ -109,6 +109,27 @@ CASES = [
     ("Z_h1.5", 0.0, 0.0, 4, "one", 1.5),
     ("Z_h2.0", 0.0, 0.0, 4, "one", 2.0),
 ]
+
+# Cases that also put the loaded bank's records in sets of one parity, which
+# share one table pipeline: the parity, and the loaded bank's hits per cycle in
+# sets of that parity (all of them when negative), the rest going to sets of
+# the other parity. Its spilling pages all lie in sets of the parity. The
+# suffix names the parity, and a figure after it the hits in that parity.
+PARITY_CASES = [
+    ("Z_h1.0_odd", 0.0, 0.0, 4, "one", 1.0, "odd", -1.0),
+    ("Z_h1.25_odd", 0.0, 0.0, 4, "one", 1.25, "odd", -1.0),
+    ("Z_h1.5_odd", 0.0, 0.0, 4, "one", 1.5, "odd", -1.0),
+    ("Z_h1.5_even", 0.0, 0.0, 4, "one", 1.5, "even", -1.0),
+    ("Z_h1.5_odd1.0", 0.0, 0.0, 4, "one", 1.5, "odd", 1.0),
+    ("H0.75_h0.25_odd", 0.75, 0.0, 4, "one", 0.25, "odd", -1.0),
+    ("H0.75_h0.5_odd", 0.75, 0.0, 4, "one", 0.5, "odd", -1.0),
+    ("H0.75_h0.75_odd0.25", 0.75, 0.0, 4, "one", 0.75, "odd", 0.25),
+    ("M1.0+2_h0.5_odd", 1.0, 2.0, 4, "most", 0.5, "odd", -1.0),
+    ("M1.0+2_h0.75_odd", 1.0, 2.0, 4, "most", 0.75, "odd", -1.0),
+    ("M1.0+2_h0.75_even", 1.0, 2.0, 4, "most", 0.75, "even", -1.0),
+    ("M1.0+2_h0.75_odd0.25", 1.0, 2.0, 4, "most", 0.75, "odd", 0.25),
+]
+CASES = [case + ("none", -1.0) for case in BASE_CASES] + PARITY_CASES
 SPREAD_NAMES = {4: "turn", 2: "two", 1: "one", 0: "random"}
 SEEDS = list(range(1, 17))
 RATE_LINE = re.compile(r"^RATE (.*)$")
@@ -146,13 +167,14 @@ def parse_fields(text):
 
 def run_case(grade, files, folder, case, seed, timeout, bad, cycles):
     # run one case and seed, and return its figures or the reason it failed
-    name, new, repeats, srams, banks, bank_hits = case
+    name, new, repeats, srams, banks, bank_hits, parity, parity_hits = case
     period = GRADES[grade][2]
     label = f"{grade}_{name}_seed{seed}" + (f"_bad_{bad}" if bad else "")
     log = os.path.join(folder, label + ".log")
     command = shlex.split(os.environ["SIM"]) + ["-f", files, "--top", BENCH_TOP, "--timescale", "1ns/1ps",
                                                 f"+case={name}", f"+seed={seed}", f"+new={new}",
                                                 f"+repeats={repeats}", f"+srams={srams}", f"+banks={banks}", f"+bank_hits={bank_hits}",
+                                                f"+parity={parity}", f"+parity_hits={parity_hits}",
                                                 f"+cycles={cycles}",
                                                 f"+period_ns={period}"]
     if bad:
@@ -196,18 +218,26 @@ def bank_share(figure):
     return round(100 * max(counts) / sum(counts)) if sum(counts) else 0
 
 
+def odd_share(figure):
+    # the share of the loaded bank's window records in odd sets, in percent
+    counts = [int(count) for count in figure["loaded_sets"].split(",")]
+    return round(100 * counts[1] / sum(counts)) if sum(counts) else 0
+
+
 def summary_table(results, grades, cases):
     # one row per grade and case, seeds as min-max
-    header = (f"{'grade':<6}{'case':<16}{'new/cyc':>8}{'rep/cyc':>8}{'srams':>8}{'banks':>11}{'limit':>8}"
-              f"{'ready_low':>11}{'first_low':>11}{'longest':>9}{'rec/kcyc':>11}{'bank%':>8}{'lost':>6}  ing_ready")
+    header = (f"{'grade':<6}{'case':<22}{'new/cyc':>8}{'rep/cyc':>8}{'srams':>8}{'banks':>11}{'limit':>8}"
+              f"{'parity':>10}{'ready_low':>11}{'first_low':>11}{'longest':>9}{'rec/kcyc':>11}{'bank%':>8}{'odd%':>7}"
+              f"{'lost':>6}  ing_ready")
     rows = [header, "-" * (len(header) + 20)]
     for grade in grades:
         for case in cases:
-            name, new, repeats, srams, banks, bank_hits = case
+            name, new, repeats, srams, banks, bank_hits, parity, parity_hits = case
+            sets = "-" if parity == "none" else (parity if parity_hits < 0 else f"{parity}/{parity_hits:.2f}")
             placement = f"{banks}+{bank_hits:.2f}" if bank_hits else banks
             figures = [results.get((grade, name, seed)) for seed in SEEDS]
             if any(figure is None for figure in figures):
-                rows.append(f"{grade:<6}{name:<16}  FAIL: a run of this case gave no figures")
+                rows.append(f"{grade:<6}{name:<22}  FAIL: a run of this case gave no figures")
                 continue
             low = [int(figure["ready_low"]) for figure in figures]
             first = [int(figure["first_low"]) for figure in figures if int(figure["first_low"]) >= 0]
@@ -215,6 +245,7 @@ def summary_table(results, grades, cases):
             rate = [int(figure["records_per_kcycle"]) for figure in figures]
             lost = [int(figure["lost"]) for figure in figures]
             busiest = [bank_share(figure) for figure in figures]
+            odd = [odd_share(figure) for figure in figures]
             limit = "within" if new <= SPEC_LIMIT else "above"
             if max(low) == 0:
                 state = "stays high"
@@ -222,9 +253,9 @@ def summary_table(results, grades, cases):
                 state = "falls"
             else:
                 state = f"falls in {sum(1 for value in low if value)} of {len(low)} seeds"
-            rows.append(f"{grade:<6}{name:<16}{new:>8.2f}{repeats:>8.2f}{SPREAD_NAMES[srams]:>8}{placement:>11}{limit:>8}"
-                        f"{span(low):>11}{(span(first) if first else '-'):>11}{span(longest):>9}{span(rate):>11}"
-                        f"{span(busiest):>8}{span(lost):>6}  {state}")
+            rows.append(f"{grade:<6}{name:<22}{new:>8.2f}{repeats:>8.2f}{SPREAD_NAMES[srams]:>8}{placement:>11}{limit:>8}"
+                        f"{sets:>10}{span(low):>11}{(span(first) if first else '-'):>11}{span(longest):>9}"
+                        f"{span(rate):>11}{span(busiest):>8}{span(odd):>7}{span(lost):>6}  {state}")
         rows.append("")
     return rows
 
@@ -303,8 +334,10 @@ def main():
              "srams: new regions round the four SRAMs in turn, alternating between two, all in one SRAM, or at",
              "random. banks: new regions round the banks in turn, every bank as the frame gives, each cycle's",
              "spilling pages in distinct banks, or one loaded bank (one, split, most, with +N hits per cycle in",
-             "it, see the case list in spill_rate.py). lost: accepted page records in no run word and under no",
-             "region word."]
+             "it, see the case list in spill_rate.py). parity: the set parity of the loaded bank's records, and",
+             "its hits per cycle in that parity where not all. odd%: the share of the loaded bank's window records",
+             "(bank offset's in the other modes) in odd sets. lost: accepted page records in no run word and under",
+             "no region word."]
     path = os.path.join(arguments.out, "summary.txt")
     with open(path, "w") as handle:
         handle.write("\n".join(rows) + "\n")

@@ -39,6 +39,13 @@ module dlc_spill_rate_tb;
   string bank_mode = "";
   real bank_hit_rate = 0.0;
   int bank_hit_milli = 0;
+  // set parity of the loaded bank's records: none, odd or even, and the hits
+  // per cycle of the loaded bank in sets of that parity (all of them when
+  // negative), the rest going to sets of the other parity
+  string parity_mode = "none";
+  real parity_hit_rate = -1.0;
+  int parity_hit_milli = -1000;
+  logic parity_odd = 1'b0;
 
   // ports
   logic clk = 1'b0;
@@ -131,12 +138,16 @@ module dlc_spill_rate_tb;
     void'($value$plusargs("srams=%d", sram_count));
     void'($value$plusargs("banks=%s", bank_mode));
     void'($value$plusargs("bank_hits=%f", bank_hit_rate));
+    void'($value$plusargs("parity=%s", parity_mode));
+    void'($value$plusargs("parity_hits=%f", parity_hit_rate));
     if (bank_mode == "") begin
       bank_mode = sram_count == 0 ? "frame" : "turn";
     end
     new_milli = int'(new_rate * 1000.0);
     repeat_milli = int'(repeat_rate * 1000.0);
     bank_hit_milli = int'(bank_hit_rate * 1000.0);
+    parity_hit_milli = parity_hit_rate < 0.0 ? bank_hit_milli : int'(parity_hit_rate * 1000.0);
+    parity_odd = parity_mode == "odd";
     random_state = random_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
     repeat (4) begin
       void'(random64());
@@ -313,12 +324,38 @@ module dlc_spill_rate_tb;
     return {16'd0, region, value[8:0]};
   endfunction
 
+  // the parity of a frame's set
+  function automatic logic set_odd(input logic [39:0] frame);
+    logic [7:0] set;
+    set = set_of(frame);
+    return set[0];
+  endfunction
+
+  // draw pages of the frame's region, in the frame's bank, until one lies in a
+  // set of the wanted parity
+  function automatic logic [39:0] page_in_parity(input logic [39:0] frame, input logic odd);
+    logic [39:0] page;
+    int tries;
+    page = frame;
+    tries = 0;
+    while (set_odd(page) != odd && tries < 1000) begin
+      page = with_bank(page_in_region(frame[23:9]), bank_of(frame));
+      tries = tries + 1;
+    end
+    if (set_odd(page) != odd) begin
+      fail($sformatf("no page of region %h in a set of parity %0d", frame[23:9], odd));
+    end
+    return page;
+  endfunction
+
   // ingest driver state
   int phase = PHASE_IDLE;
   logic offer_pending = 1'b0;
   logic [3:0] offer_valid = 4'b0;
   logic [255:0] offer_record = '0;
   logic [3:0] offer_new = 4'b0;
+  logic [3:0] offer_placed = 4'b0;
+  logic [3:0] offer_odd = 4'b0;
   logic [15:0] next_sequence [4] = '{16'd0, 16'd0, 16'd0, 16'd0};
   int fill_index = 0;
   int window_slot = 0;
@@ -334,6 +371,7 @@ module dlc_spill_rate_tb;
   int window_repeats = 0;
   int window_hits = 0;
   int window_bank_spills [4] = '{0, 0, 0, 0};
+  int window_loaded_sets [2] = '{0, 0};
   logic markers_done = 1'b0;
   logic core_up = 1'b0;
 
@@ -362,6 +400,7 @@ module dlc_spill_rate_tb;
     end
     offer_valid = 4'b1111;
     offer_new = 4'b0000;
+    offer_placed = 4'b0000;
     offer_pending = 1'b1;
     fill_index = fill_index + 1;
   endtask
@@ -379,6 +418,7 @@ module dlc_spill_rate_tb;
     int banks [4];
     int spill_index;
     int bank_hits_here;
+    int parity_hits_here;
     logic one_bank;
 
     // Round new regions up and repeats down, so that rates that add up to four
@@ -405,6 +445,7 @@ module dlc_spill_rate_tb;
     // and send it only the hits that bank_hits asks for.
     one_bank = bank_mode == "one" || bank_mode == "split" || bank_mode == "most";
     bank_hits_here = (((window_slot + 1) * bank_hit_milli) / 1000) - ((window_slot * bank_hit_milli) / 1000);
+    parity_hits_here = (((window_slot + 1) * parity_hit_milli) / 1000) - ((window_slot * parity_hit_milli) / 1000);
     if (bank_hits_here > 4 - new_here - repeat_here) begin
       fail($sformatf("slot %0d has %0d hit lanes for %0d hits in one bank", window_slot, 4 - new_here - repeat_here,
                      bank_hits_here));
@@ -431,6 +472,7 @@ module dlc_spill_rate_tb;
 
     earlier = recent;
     offer_new = 4'b0000;
+    offer_placed = 4'b0000;
     for (int lane = 0; lane < 4; lane++) begin
       if (kinds[lane] == KIND_REPEAT && earlier.size() == 0) begin
         kinds[lane] = KIND_HIT;
@@ -467,6 +509,15 @@ module dlc_spill_rate_tb;
         default: begin
           frame = {group_base[random_below(GROUPS)], 4'(random_below(16))};
           if (one_bank && bank_hits_here > 0) begin
+            // a hit of the loaded bank in a fill group whose set has the parity
+            if (parity_mode != "none") begin
+              offer_odd[lane] = parity_hits_here > 0 ? parity_odd : !parity_odd;
+              offer_placed[lane] = 1'b1;
+              frame = {group_base[2 * random_below(GROUPS / 2) + int'(offer_odd[lane])], 4'(random_below(16))};
+              if (parity_hits_here > 0) begin
+                parity_hits_here = parity_hits_here - 1;
+              end
+            end
             frame = with_bank(frame, 2'(bank_offset));
             bank_hits_here = bank_hits_here - 1;
           end else if (one_bank) begin
@@ -474,6 +525,12 @@ module dlc_spill_rate_tb;
           end
         end
       endcase
+      // a spilling page of the loaded bank in a set of the parity
+      if (parity_mode != "none" && kinds[lane] != KIND_HIT && bank_of(frame) == 2'(bank_offset)) begin
+        frame = page_in_parity(frame, parity_odd);
+        offer_odd[lane] = parity_odd;
+        offer_placed[lane] = 1'b1;
+      end
       offer_record[64*lane +: 64] = take_page(lane, frame);
     end
     offer_valid = 4'b1111;
@@ -488,6 +545,7 @@ module dlc_spill_rate_tb;
     end
     offer_valid = 4'b1111;
     offer_new = 4'b0000;
+    offer_placed = 4'b0000;
     offer_pending = 1'b1;
   endtask
 
@@ -511,6 +569,12 @@ module dlc_spill_rate_tb;
         end
         if (phase == PHASE_WINDOW) begin
           window_accepted = window_accepted + 1;
+          if (bank_of(frame) == 2'(bank_offset)) begin
+            window_loaded_sets[set_odd(frame)] = window_loaded_sets[set_odd(frame)] + 1;
+          end
+          if (offer_placed[lane] && set_odd(frame) != offer_odd[lane]) begin
+            fail($sformatf("page %h lies in set %0d, not in a set of parity %0d", frame, set_of(frame), offer_odd[lane]));
+          end
           if (!table_page.exists(frame)) begin
             window_bank_spills[bank_of(frame)] = window_bank_spills[bank_of(frame)] + 1;
           end
@@ -813,6 +877,13 @@ module dlc_spill_rate_tb;
     if (bank_hit_milli < 0 || (bank_hit_milli > 0 && bank_mode != "one" && bank_mode != "split" && bank_mode != "most")) begin
       fail($sformatf("bank hits %0.3f need the one, split or most bank mode", bank_hit_rate));
     end
+    if (parity_mode != "none" && ((parity_mode != "odd" && parity_mode != "even") || !(bank_mode == "one"
+        || bank_mode == "split" || bank_mode == "most"))) begin
+      fail($sformatf("parity %s needs odd or even and the one, split or most bank mode", parity_mode));
+    end
+    if (parity_hit_milli < 0 || parity_hit_milli > bank_hit_milli) begin
+      fail($sformatf("parity hits %0.3f outside 0 to the bank hits %0.3f", parity_hit_rate, bank_hit_rate));
+    end
     if (bad_input != "" && bad_input != "count" && bad_input != "region") begin
       fail($sformatf("unknown bad input %s", bad_input));
     end
@@ -848,8 +919,8 @@ module dlc_spill_rate_tb;
     for (int source = 0; source < 16; source++) begin
       reg_write32(ADDR_CUT + 8'(source), 32'h0);
     end
-    note($sformatf("ID %h, new %0.3f, repeats %0.3f, SRAMs %0d, banks %s, period %0.3f ns", revision, new_rate,
-                   repeat_rate, sram_count, bank_mode, period_ns));
+    note($sformatf("ID %h, new %0.3f, repeats %0.3f, SRAMs %0d, banks %s, parity %s, period %0.3f ns", revision,
+                   new_rate, repeat_rate, sram_count, bank_mode, parity_mode, period_ns));
 
     // fill every set of every bank
     phase = PHASE_FILL;
@@ -909,12 +980,13 @@ module dlc_spill_rate_tb;
     if (window_accepted != 4 * (window_cycles - ready_low)) begin
       fail($sformatf("%0d records taken in the window, expected %0d", window_accepted, 4 * (window_cycles - ready_low)));
     end
-    $display("RATE case=%s seed=%0d period_ns=%0.3f revision=%02h new=%0.3f repeats=%0.3f srams=%0d banks=%s bank_hits=%0.3f cycles=%0d ready_low=%0d ready_low_ports=%0d,%0d,%0d,%0d first_low=%0d longest_low=%0d accepted=%0d new_regions=%0d repeat_records=%0d hit_records=%0d bank_spills=%0d,%0d,%0d,%0d records_per_kcycle=%0d lost=%0d extra=%0d errors=%0d",
-             case_name, seed, period_ns, revision[7:0], new_rate, repeat_rate, sram_count, bank_mode, bank_hit_rate, window_cycles,
+    $display("RATE case=%s seed=%0d period_ns=%0.3f revision=%02h new=%0.3f repeats=%0.3f srams=%0d banks=%s bank_hits=%0.3f parity=%s parity_hits=%0.3f cycles=%0d ready_low=%0d ready_low_ports=%0d,%0d,%0d,%0d first_low=%0d longest_low=%0d accepted=%0d new_regions=%0d repeat_records=%0d hit_records=%0d bank_spills=%0d,%0d,%0d,%0d loaded_sets=%0d,%0d records_per_kcycle=%0d lost=%0d extra=%0d errors=%0d",
+             case_name, seed, period_ns, revision[7:0], new_rate, repeat_rate, sram_count, bank_mode, bank_hit_rate, parity_mode,
+             real'(parity_hit_milli) / 1000.0, window_cycles,
              ready_low,
              ready_low_port[0], ready_low_port[1], ready_low_port[2], ready_low_port[3], first_low, longest_low,
              window_accepted, window_new, window_repeats, window_hits, window_bank_spills[0], window_bank_spills[1],
-             window_bank_spills[2], window_bank_spills[3], (window_accepted * 1000) / window_cycles, lost,
+             window_bank_spills[2], window_bank_spills[3], window_loaded_sets[0], window_loaded_sets[1], (window_accepted * 1000) / window_cycles, lost,
              extra, error_count);
     if (error_count == 0) begin
       $display("SPILL RATE PASS: case %s seed %0d, every accepted record is in the output and counted", case_name, seed);
