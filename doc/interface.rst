@@ -894,12 +894,17 @@ regions per cycle that go round the SRAMs in turn keep ``ing_ready`` high only
 where their pages also go round the four banks in turn, and even then not in
 every measured run. Each bank passes at most one spill per cycle to the
 bitmap, and a spilling record is a lookup of its bank's table like any other.
-Full rate is promised under the sustained workload above, and under spill
-traffic of at most two repeats of recent regions per cycle with either at most
-one new distinct region per cycle going round the four SRAMs in turn or at
-most one new distinct region in two cycles in any SRAM, as long as no bank
-takes more than three spilling records, repeats included, or more than six
-records in all, in any four cycles. Beyond that, spills wait in the banks,
+A bank's even sets (set index bit 0 clear) and its odd sets each have a table
+pipeline of their own, which takes one lookup per cycle (section Tables and
+spills), so the records of a bank that fall in sets of one parity all wait for
+one pipeline, however few go to the other. Full rate is promised under the
+sustained workload above, and under spill traffic of at most two repeats of
+recent regions per cycle with either at most one new distinct region per cycle
+going round the four SRAMs in turn or at most one new distinct region in two
+cycles in all, whichever SRAMs the regions fall in, as long as in any four
+cycles no bank takes more than three spilling records, repeats included, or
+more than six records in all, and neither the even nor the odd sets of any
+bank take more than four records. Beyond that, spills wait in the banks,
 lookups are held, ``ing_ready`` can fall and throughput drops. No record is
 lost. The filters drop repeats of recent regions before the bitmap, but
 repeats travel the same spill paths as new regions, so they cost throughput

@@ -168,7 +168,13 @@ table SRAM holds two ways of one set. SRAMs 0 and 1 hold the even sets and
 SRAMs 2 and 3 the odd sets. Set *s* is word *s*/2 of its pair, with ways 0 and
 1 in the first SRAM of the pair and ways 2 and 3 in the second. Each bank
 therefore runs two lookups per cycle, one even and one odd, against an average
-load of one.
+load of one. The two pipelines do not share their load: the records of a bank
+that fall in sets of one parity all wait for one pipeline, however few go to
+the other, so a bank keeps full rate only while neither parity takes more
+than four of its records in four cycles. In one bank, six hits of one parity
+in four cycles held ``ing_ready`` low in 1,756 to 1,803 cycles of 6,000 and
+five in 901 to 963, while four of one parity and two of the other kept it
+high, as did three spills and one hit of one parity (run R25).
 
 Each pipeline has four stages: T0 registers the read address, T1 reads the
 SRAM, T2 registers the read data, and T3 decides and writes through the write

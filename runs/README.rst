@@ -289,6 +289,16 @@ DRC the router's own violations. A record of each run stands beside this file.
      -
      -
      - ``r24_spill_rate.rst``
+   * - R25
+     - dlc_top, both grades
+     - spill rate measurement, 77 cases, 16 seeds, 6,000 cycles
+     - one bank's hits in sets of one parity: 0 cycles low at four in four cycles, 901 to 963 at five, 1,756 to 1,803 at six
+     -
+     -
+     -
+     -
+     -
+     - ``r25_spill_parity.rst``
 
 Pictures
 --------
